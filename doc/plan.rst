@@ -1,0 +1,353 @@
+Transmit multipath scoreboard
+=============================
+
+``tx_scoreboard`` is one slice of the NIC's transmit scoreboard. It records every packet that the transmit scheduler
+sends, merges the receiver's cumulative and selective acknowledgments into the state of each connection, keeps the
+highest acknowledged PSN on each path, and asks the scheduler to retransmit a packet once its own path has been
+acknowledged a programmable distance beyond it. It tells the scheduler when a connection's window has moved. A slice
+tracks 128 connections, each with a window of up to 128 packets, and takes one send record and one acknowledgment in
+every cycle of ``core_clk`` at 800 MHz.
+
+The ports, words and registers are in the interface description. This page gives the rules behind them, then the
+pipeline, memories, clocks, floorplan and budgets that implement them.
+
+Connections and windows
+-----------------------
+
+A connection number has ten bits. Bits 9:7 name the slice and must equal the ``SLICE`` register. Bits 6:0 name the row
+that holds the connection's state in this slice.
+
+A connection is open or closed. After a core reset every connection is closed. An open record opens it and starts a
+new session. Each connection has a 3-bit session number, 0 after reset, which every accepted open record increments
+modulo 8. Descriptors and window updates carry it, so that the scheduler can discard a word of an earlier session.
+
+A connection's window runs from its base PSN B to its next PSN N, the PSN that its next new packet will carry. The
+packets from B to N - 1 are in flight, at most 128 of them. PSNs are 24 bits wide and wrap at 2^24, so every
+comparison below is made modulo 2^24, as a distance from B. A packet's slot is the low seven bits of its PSN, and a slot
+names one packet of the window at a time.
+
+For each packet in the window the block keeps its path tag, an acknowledged bit and a lost bit. For each path p it keeps
+the highest acknowledged PSN M(p), which is either valid and inside the window or invalid.
+
+Order of requests
+-----------------
+
+The block behaves as if it handled one request at a time, in the order in which the requests were accepted at the
+ports. Requests of one edge are taken send record first, then acknowledgment. Two timing rules add to this:
+
+* The in-flight count that a send record is checked against includes the base moves of acknowledgments accepted five or
+  more edges before the record. This only affects ``OVER_LIMIT`` and ``OVERFLOW``.
+* When an open record is accepted, the descriptors and window updates of the connection's earlier sessions that are not
+  yet on offer are discarded. A word on offer stays until it is taken. The counters still count what those
+  acknowledgments did, since they were handled before the open.
+
+Send records
+------------
+
+A send record is checked in this order. The first rule that applies decides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - effect
+     - counter
+   * - connection bits 9:7 differ from ``SLICE``
+     - ignored
+     - ``REJECT_SLICE``
+   * - malformed: bit 39 set, both flags set, or path tag ``PATHS`` or above
+     - ignored
+     - ``REJECT_FORMAT``
+   * - open record
+     - The connection is opened at the record's PSN P, with B = P and N = P + 1. The session number is incremented.
+       Every acknowledged and lost bit is cleared, and every M(p) becomes invalid. P's tag is the record's path.
+     - ``OPENED``
+   * - new packet or retransmission on a closed connection
+     - ignored
+     - ``REJECT_CLOSED``
+   * - new packet with 128 packets in flight
+     - The packet is not recorded and the connection is closed. You must open it again.
+     - ``OVERFLOW``
+   * - new packet
+     - The packet is recorded at N with the record's path tag, and N is incremented.
+     - ``SENT``, and also ``OVER_LIMIT`` if ``WINDOW_LIMIT`` or more packets were already in flight
+   * - retransmission of PSN s
+     - The tag of slot s becomes the record's path, and s is marked as retransmitted (see Loss).
+     - ``RETRANSMITTED``
+
+The window limit is a soft limit. A packet above it is still recorded, because the scheduler has already sent it. Only
+a packet that finds no free slot closes the connection. The block takes the PSN of a new packet to be N and does not
+check it. It cannot check the PSN of a retransmission either, so the scheduler must not retransmit a PSN below a base
+that it has been given (see Outputs).
+
+Acknowledgments
+---------------
+
+An acknowledgment carries a cumulative PSN C, a SACK base S and a 128-bit bitmap. It is handled as follows.
+
+1. An acknowledgment for another slice is dropped and counted in ``ACK_SLICE``. One for a closed connection is dropped
+   and counted in ``ACK_DROPPED``.
+2. The cumulative part. If C - B is at most N - B, the base moves to B' = C. If instead B - C is at most 128, C is an
+   old cumulative PSN, the base stays (B' = B) and the SACK part is still merged. Otherwise the whole acknowledgment is
+   dropped and counted in ``ACK_DROPPED``.
+3. The packets from B to B' - 1 leave the window. Their slots are freed, with their acknowledged and lost bits cleared.
+   A path maximum M(p) below B' becomes invalid.
+4. The SACK part. Bit i acknowledges PSN S + i if that PSN lies in the new window, from B' to N - 1. Bits outside it are
+   ignored. The acknowledged bit of each such PSN is set.
+5. The path maxima. For each path p, M(p) becomes the highest of the old M(p) and every PSN acknowledged by a SACK bit in
+   step 4 whose tag is p and whose lost bit is 0. A packet that has been declared lost or retransmitted is left out,
+   because its acknowledgment does not show which copy arrived.
+6. Loss, as in the next section.
+7. If B' differs from B, a window update is produced.
+
+Every acknowledgment that is not dropped is counted in ``ACKED``. The cumulative PSN never moves past N, and the base
+never moves back. The block does not advance the base over acknowledged packets beyond C, since the receiver's C already
+says what it holds.
+
+Loss
+----
+
+A packet s in the window is declared lost when all of these hold right after an acknowledgment of its connection:
+
+* its acknowledged bit and its lost bit are 0,
+* its tag is p, and M(p) is valid, and
+* M(p) - s is at least ``LOSS_DISTANCE_p`` (0 acts as 1).
+
+Its lost bit is then set, a descriptor is produced with the connection, s, p and the session number, and ``LOST``
+counts it. A change of ``LOSS_DISTANCE_p`` takes effect at the next acknowledgment of each connection.
+
+A packet is declared lost at most once in a session. A retransmission of s marks it: the mark sets the lost bit of s if s
+lies in the window, at the latest just before the first acknowledgment of its connection that is accepted at the
+retransmission's edge or later. A
+retransmitted copy is therefore never declared lost by this block, whether the retransmission followed a descriptor or
+the scheduler's own timer. If the copy is lost again, the scheduler's timer recovers it. Without the mark, a timer
+retransmission onto a path that has already been acknowledged far beyond the packet would be declared lost at the next
+acknowledgment, while the new copy is still in flight.
+
+Outputs
+-------
+
+Descriptors leave in the order in which their acknowledgments were accepted, and those of one acknowledgment leave in
+PSN order, oldest first. The block offers one descriptor a cycle. It holds up to 32 in its queue, and loss vectors
+waiting to be turned into descriptors in its scanner buffer.
+
+Window updates leave in the order in which they were produced. While ``wupd_ready`` is low, a new update of a connection
+that already has one queued replaces it.
+
+The scheduler must discard a descriptor whose PSN lies below a base that it has already been given for that session,
+and any word whose session number is not the connection's current one. A descriptor can trail a window update that
+passes its PSN by up to the depth of the pipeline, so the first rule matters. A stale descriptor whose retransmission
+is not discarded would rewrite the tag of the newer packet in the same slot.
+
+The session number has three bits. Words of a session are told apart from those of the next seven sessions. You must not
+open one connection eight times while a word of it is on offer and not taken.
+
+Credits
+~~~~~~~
+
+``ack_ready`` is high while the scanner buffer and the window-update queue each have a free entry for every
+acknowledgment in flight and one more. No loss vector or window update is ever dropped for lack of room, so a held
+``rtx_ready`` or ``wupd_ready`` turns into a held ``ack_ready`` after a few cycles. ``ack_ready`` also falls for a cycle
+when a pending table is full and needs an issue slot (see Pipeline), and while ``ENABLE`` is 0. ``send_ready`` falls
+while a pending table has no room for another entry and while ``ENABLE`` is 0. None of these occurs in the sustained
+workload of one send record and one acknowledgment per cycle with both outputs ready.
+
+Latency
+~~~~~~~
+
+The latency of a descriptor counts edges of ``core_clk`` from the edge at which its acknowledgment's handshake
+completes to the edge at which the descriptor is first offered with ``rtx_valid`` high, that is, the first edge at which
+the scheduler can take it. Without contention, with the descriptor queue empty, it is 8 cycles. The limit is 9.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin, passes a two-flop synchronizer into its own clock domain, and then acts
+as a synchronous reset. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - every connection (closed, session 0), the pipeline, the pending tables, the queues, the registers and counters. The
+       macros are not cleared, since no closed connection's row is ever read.
+     - 4 cycles of ``core_clk``
+   * - ``reg_rst_n``
+     - the ``reg_clk`` side of the register port, and the core side of its crossing through its own synchronizer
+     - 4 cycles of ``reg_clk``
+
+The minimum length covers the synchronizer, the edge at which the synchronous reset acts, and the crossing's core side.
+A reset may be shorter in a test only to show what the specification does not promise.
+
+``send_ready`` and ``ack_ready`` fall no later than the third ``core_clk`` edge after ``core_rst_n`` falls. A transfer
+accepted before that is lost with the rest of the state. They rise again, with ``ENABLE`` at its reset value of 1, at
+the third edge after ``core_rst_n`` rises. A core reset alone leaves the register port working, and an access that
+arrives during it waits until it ends. A register reset alone leaves the core running, with its registers and counters
+unchanged.
+
+Pipeline
+--------
+
+Acknowledgments pass a pipeline of eight stages, each a bank of flip-flops loaded at one edge. An acknowledgment whose
+handshake completes at edge n is in stage A\ *k* from edge n + *k* on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - A0 port
+     - ``ack_data`` captured at the pins. The row address goes from here to the read port of all twelve macros, which
+       read at edge n + 1.
+   * - A1 issue
+     - one operation per cycle: an acknowledgment, an open or a retransmission mark. Next-PSN offset, open bit and session
+       from the send recorder's flops, including the effect of the record accepted at the same edge. Pending opens and
+       marks of the row are taken along. SACK bitmap rotated to slot order.
+   * - A2 read
+     - macro outputs registered beside the macros, with the tags of a send record written at the read edge forwarded into
+       them.
+   * - A3 align
+     - the base that the operation meets at A4, from the A4 inputs and the copies in flight. SACK and cumulative bits
+       clipped by PSN to that base and the sent range, tags decoded, and per path the highest new SACK offset against the
+       new base by a circular priority encoder. A stale row is replaced by the newest copy in flight.
+   * - A4 merge
+     - the single-cycle loop. If the previous operation was on the same connection, its result replaces the row. Acked
+       bits ORed in, per-path maxima updated, base advanced and freed slots cleared. Acked and base written back, and the
+       next-PSN offset reduced by the base move.
+   * - A5 loss
+     - per path, the limit (maximum less distance) expanded to a slot mask. Each unacknowledged, unlost slot of the window
+       whose path mask covers it is newly lost. Lost written back. Window update queued if the base moved.
+   * - A6 scan
+     - the newly lost vector joins the scanner buffer, which picks the oldest slot first.
+   * - A7 out
+     - ``rtx_data`` and ``rtx_valid`` from flops at the pins, loaded straight from A6 while the 32-entry queue is empty,
+       and from the queue otherwise.
+
+Everything that depends only on the acknowledgment or the tags is computed before A4. The A4 loop holds the forwarding
+multiplexer, the OR of the bitmap, one 8-bit comparison per path, the base advance and the clearing of freed slots, about
+350 bits of state. The lost bits form a second single-cycle loop at A5. Every operation between A1 and A5 on a connection
+whose session has changed since its issue is cancelled. It writes nothing that survives, and its flops changes,
+descriptors and window updates are dropped. A session number of three bits cannot repeat in the four cycles from A1 to
+A5, since at most one open is accepted per cycle.
+
+Opens and retransmission marks wait in two pending tables of 8 entries each, kept by the send recorder. An entry is
+issued as its own operation in an A1 slot without an acknowledgment, or is taken along by an acknowledgment of its row at
+A1. An open makes its operation ignore the stored row and write the base row with the initial PSN, clear bitmaps and no
+valid maxima. A mark sets the lost bit of its PSN if that PSN lies in the window. An open also removes the pending marks
+of its row. Only a full table takes an A1 slot from the acknowledge port.
+
+The send recorder holds each connection's next-PSN offset (N - B, 0 to 128) with its open bit and session number in
+flops. A new packet adds one to the offset at the edge after it is accepted, an open sets it to 1, and the A4 merge
+takes the base move off it.
+
+Memories
+--------
+
+Each state memory is a ``fakeregfile_128x64`` two-port macro behind the wrapper ``sram_2p_128x64``, with the connection
+row as its address. The macro reads on the rising edge and gives its data 218 ps later in its timing view, which has
+only a typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - row contents
+   * - acked
+     - ``u_acked_lo``, ``u_acked_hi``
+     - acknowledged bit of slots 0 to 63 and 64 to 127
+   * - lost
+     - ``u_lost_lo``, ``u_lost_hi``
+     - lost bit of each slot
+   * - tag
+     - ``u_tag0_lo`` to ``u_tag2_hi``
+     - bit plane 0, 1 or 2 of each slot's path tag
+   * - base
+     - ``u_base_lo``, ``u_base_hi``
+     - base PSN (24 bits), and per path a valid bit and the 7-bit offset of M(p) above the base
+
+Sends write only the tag macros and the flops. The acknowledge pipeline owns every read port and the write ports of the
+acked, lost and base macros, so no two units write one macro. The wrapper's simulation model is the project's own: a read
+of a row that is written at the same edge returns unknown data in the bits under the write mask and the stored data in
+the others. The pipeline forwards every such bit that it uses.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` enters at the middle of the west edge. A trunk runs east along the die's centre line, and the tree is
+balanced for the port registers, the macros and the loop registers. The macros' clock pins hang on the register tree
+rather than on a tree of their own. ``reg_clk`` drives a small tree at the west end. Clock gates with a test enable sit
+behind the wrapper ``clock_gate``, on pipeline stages gated by their valid bit, the queue entries, the per-connection
+flops and the register bank, and ``scan_en`` forces them open. Synchronizers sit behind ``sync_cell``, and each reset
+passes its own ``reset_sync``.
+
+Every flop is a scan flop. Control flops have a synchronous reset, and data flops that a valid bit qualifies have none.
+Sixteen chains, each within one clock domain, are stitched by
+placement after the first global placement: one for the ``reg_clk`` flops and fifteen for ``core_clk``. ASAP7's scan
+flops have only an inverted output, so the chains invert. In ``shift`` mode both clocks run at 10 ns with ``scan_en`` at
+1, and in ``func`` mode ``scan_en`` is held at 0.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south, sized for 52% starting utilization, which counts the standard
+cells (scan flops included) and the macros over the core area after synthesis and before placement.
+
+The twelve macros stand in one row along the north edge, in R0 or MY, in facing pairs whose pins share a channel that
+holds the read registers. The slot 0 to 63 macros lie west, the two base macros in the centre and the slot 64 to 127
+macros east. The slot logic of A3 to A5 lies below its own macros, and the per-path logic, the loop control and the
+scanner in the centre.
+
+The south edge carries, from west to east, send, retransmit and window update, where the transmit scheduler abuts, then
+acknowledge, where the receive pipeline abuts. The west edge carries clocks, resets, scan and the register port. The pin
+order file gives each bit's position and the pitch of the M7 supply straps.
+
+The grid has M1 and M2 rails, M5 and M7 straps running north and south and M6 straps running east and west. The
+block's supply pins are the M7 straps at the north and south edges.
+
+Technology
+----------
+
+The seven-metal technology is derived at build time from the installed kit by removing M8, M9, V7 and V8, and every
+via and via rule that names them, from the technology LEF, the routing layers, the extraction rules and the layer map.
+Nothing else changes. Signals route on M2 to M7.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``core_clk`` period
+     - 1250 ps, less 35 ps setup uncertainty, with 5% on-chip variation and 10% on the typical-only macro view
+   * - hold uncertainty
+     - 8 ps at SS and FF
+   * - send and acknowledge inputs
+     - 500 ps and 600 ps outside the block, each applied to both directions of the handshake
+   * - retransmit and window-update outputs
+     - 500 ps and 560 ps outside the block, each applied to both directions
+   * - register port
+     - 5 ns each way on ``reg_clk``
+   * - scan ports
+     - 40% of the shift period each way
+   * - port drivers and loads
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - threshold voltage
+     - LVT first, RVT where slack allows, SLVT at most 25% of cells
+   * - static IR drop
+     - 2% of the supply per rail at SS, with 2 mW per macro
+   * - latency
+     - 8 cycles, limit 9
+
+Integration
+-----------
+
+The transmit scheduler must send new packets of a connection with consecutive PSNs, start each session with an open
+record, discard stale descriptors and words of earlier sessions as in Outputs, and recover a lost retransmission with its
+own timer. The receive pipeline must give each acknowledgment a cumulative PSN no more than 128 below the base it
+last caused, or the acknowledgment is dropped.
