@@ -1,0 +1,30 @@
+# tx_scoreboard
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+DESIGN_JSON ?= design.json
+SDC_FUNC := constraints/func/tx_scoreboard.sdc
+SDC_SHIFT := constraints/shift/tx_scoreboard.sdc
+
+.PHONY: all tech tech-check tech-check-cases FORCE
+all: synth
+
+# Content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage reruns when
+# the content of an input changes and not when its date does.
+define hash_stamp
+	@mkdir -p $(@D)
+	@list="$$(sha256sum $(1) < /dev/null)"; sum="$$(sha256sum <<< "$$list")"; \
+	  [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@
+endef
+
+# RTL file list of the design description
+design_files = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(1)]]] files]]' | tclsh)
+
+include tech/tech.mk
+include tools/tools.mk
+-include flow/flow.mk
