@@ -376,6 +376,8 @@ Where requests meet
        cleared by it. Otherwise the access waits for the end of the reset. ``reg_ack`` rises exactly once for each
        access.
    * - ``reg_rst_n`` asserted during an access
-     - The access ends without a response. A write is either applied whole or not at all.
+     - The access ends without a response. A write is either applied whole or not at all. You must lower ``reg_req``
+       after the reset and start the access again, since the port takes a request only after it has seen
+       ``reg_req`` low.
    * - any transfer while ``core_rst_n`` is in effect
      - ``send_ready``, ``ack_ready``, ``rtx_valid`` and ``wupd_valid`` are low.

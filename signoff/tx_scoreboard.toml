@@ -8,6 +8,39 @@ synth = "build/synth/tx_scoreboard.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Seven-metal stack derived from the kit at build time
+[platform]
+lef = [
+  "build/tech/platform/lef/asap7_tech_1x_201209.lef",
+  "build/tech/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/tech/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/tech/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/tech/platform/gds/asap7sc7p5t_28_R_220121a.gds",
+  "build/tech/platform/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/tech/platform/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# Extraction rules without M8 and M9
+[[corner]]
+name = "SS"
+role = "slow"
+rc = "max"
+rcx = "build/tech/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc = "nom"
+rcx = "build/tech/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc = "min"
+rcx = "build/tech/platform/rcx_patterns.rules"
+
 # Own model of the register file, with read-during-write as the plan states
 [[macro]]
 name = "fakeregfile_128x64"
