@@ -76,7 +76,32 @@ proc check_supplies {{stage placed}} {
 }
 
 # Fail on an unconstrained endpoint or any other gap in the constraints
+# The reset pins are asynchronous and have no input delay, so the timer lists them and the first flops of
+# their synchronizers. Those are bounded by set_max_delay alone, and only they may be listed.
 proc check_constraints {} {
-  run_clean "constraint check" {check_setup -verbose}
-  puts "constraints: no unconstrained endpoint"
+  run_clean "constraint check" {check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks}
+  set resets {core_rst_n reg_rst_n}
+  set unexpected {}
+  tee -variable ::input_output -quiet {check_setup -verbose -no_input_delay -unconstrained_endpoints}
+  foreach line [split $::input_output "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    if {$name in $resets} {
+      continue
+    }
+    if {[llength [get_ports -quiet $name]] > 0} {
+      lappend unexpected $name
+      continue
+    }
+    set starts [get_full_name [get_fanin -to [get_pins $name] -startpoints_only]]
+    set others [lmap start $starts {expr {$start in $resets ? [continue] : $start}}]
+    if {[llength $starts] == 0 || [llength $others] > 0} {
+      lappend unexpected $name
+    }
+  }
+  if {[llength $unexpected] > 0} {
+    error "constraint check: [llength $unexpected] unconstrained, first: [lindex $unexpected 0]"
+  }
+  puts "constraints: no unconstrained endpoint but the reset synchronizers' first flops"
 }
