@@ -1,0 +1,216 @@
+// Connection state memories
+
+module state_memory #(
+  parameter  int PATHS = 8,
+  localparam int TAG_BITS = (PATHS > 4) ? 3 : 2,
+  localparam int BASE_BITS = 24 + 8 * PATHS
+) (
+  input  logic                      clk,
+
+  input  logic                      read_enable,
+  input  logic [6:0]                read_row,
+  output logic [127:0]              read_acked,
+  output logic [127:0]              read_lost,
+  output logic [TAG_BITS*128-1:0]   read_tags,
+  output logic [BASE_BITS-1:0]      read_base,
+
+  input  logic                      state_write_enable,
+  input  logic [6:0]                state_write_row,
+  input  logic [127:0]              acked_write_data,
+  input  logic [BASE_BITS-1:0]      base_write_data,
+
+  input  logic                      lost_write_enable,
+  input  logic [6:0]                lost_write_row,
+  input  logic [127:0]              lost_write_data,
+
+  input  logic                      tag_write_enable,
+  input  logic [6:0]                tag_write_row,
+  input  logic [6:0]                tag_write_slot,
+  input  logic [TAG_BITS-1:0]       tag_write_tag
+);
+
+  logic [63:0]  full_mask;
+  logic [63:0]  slot_mask;
+  logic         tag_write_lo;
+  logic         tag_write_hi;
+  logic [2:0]   tag_bits;
+  logic [127:0] base_write_wide;
+  logic [127:0] base_read_wide;
+  logic [127:0] tag_read [3];
+  logic         tag2_read_enable;
+  logic         tag2_write_lo;
+  logic         tag2_write_hi;
+  logic         base_hi_read_enable;
+  logic         base_hi_write_enable;
+
+  // Write whole rows for acked, lost and base
+  assign full_mask = '1;
+
+  // Write one slot of each tag plane
+  assign slot_mask = 64'b1 << tag_write_slot[5:0];
+  assign tag_write_lo = tag_write_enable & ~tag_write_slot[6];
+  assign tag_write_hi = tag_write_enable & tag_write_slot[6];
+  assign tag_bits = 3'(tag_write_tag);
+
+  // Pad the base row to two macro words
+  assign base_write_wide = 128'(base_write_data);
+  assign read_base = base_read_wide[BASE_BITS-1:0];
+
+  // Idle the third tag plane and the upper base half when PATHS leaves them unused
+  if (TAG_BITS > 2) begin : g_tag2_used
+    assign tag2_read_enable = read_enable;
+    assign tag2_write_lo = tag_write_lo;
+    assign tag2_write_hi = tag_write_hi;
+    assign read_tags = {tag_read[2], tag_read[1], tag_read[0]};
+  end else begin : g_tag2_idle
+    assign tag2_read_enable = 1'b0;
+    assign tag2_write_lo = 1'b0;
+    assign tag2_write_hi = 1'b0;
+    assign read_tags = {tag_read[1], tag_read[0]};
+  end
+
+  if (BASE_BITS > 64) begin : g_base_hi_used
+    assign base_hi_read_enable = read_enable;
+    assign base_hi_write_enable = state_write_enable;
+  end else begin : g_base_hi_idle
+    assign base_hi_read_enable = 1'b0;
+    assign base_hi_write_enable = 1'b0;
+  end
+
+  // Acknowledged bits
+  sram_2p_128x64 u_acked_lo (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (read_acked[63:0]),
+    .write_enable(state_write_enable),
+    .write_row   (state_write_row),
+    .write_data  (acked_write_data[63:0]),
+    .write_mask  (full_mask)
+  );
+
+  sram_2p_128x64 u_acked_hi (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (read_acked[127:64]),
+    .write_enable(state_write_enable),
+    .write_row   (state_write_row),
+    .write_data  (acked_write_data[127:64]),
+    .write_mask  (full_mask)
+  );
+
+  // Lost bits
+  sram_2p_128x64 u_lost_lo (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (read_lost[63:0]),
+    .write_enable(lost_write_enable),
+    .write_row   (lost_write_row),
+    .write_data  (lost_write_data[63:0]),
+    .write_mask  (full_mask)
+  );
+
+  sram_2p_128x64 u_lost_hi (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (read_lost[127:64]),
+    .write_enable(lost_write_enable),
+    .write_row   (lost_write_row),
+    .write_data  (lost_write_data[127:64]),
+    .write_mask  (full_mask)
+  );
+
+  // Path tag bit planes
+  sram_2p_128x64 u_tag0_lo (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[0][63:0]),
+    .write_enable(tag_write_lo),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[0]}}),
+    .write_mask  (slot_mask)
+  );
+
+  sram_2p_128x64 u_tag0_hi (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[0][127:64]),
+    .write_enable(tag_write_hi),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[0]}}),
+    .write_mask  (slot_mask)
+  );
+
+  sram_2p_128x64 u_tag1_lo (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[1][63:0]),
+    .write_enable(tag_write_lo),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[1]}}),
+    .write_mask  (slot_mask)
+  );
+
+  sram_2p_128x64 u_tag1_hi (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[1][127:64]),
+    .write_enable(tag_write_hi),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[1]}}),
+    .write_mask  (slot_mask)
+  );
+
+  sram_2p_128x64 u_tag2_lo (
+    .clk         (clk),
+    .read_enable (tag2_read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[2][63:0]),
+    .write_enable(tag2_write_lo),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[2]}}),
+    .write_mask  (slot_mask)
+  );
+
+  sram_2p_128x64 u_tag2_hi (
+    .clk         (clk),
+    .read_enable (tag2_read_enable),
+    .read_row    (read_row),
+    .read_data   (tag_read[2][127:64]),
+    .write_enable(tag2_write_hi),
+    .write_row   (tag_write_row),
+    .write_data  ({64{tag_bits[2]}}),
+    .write_mask  (slot_mask)
+  );
+
+  // Base PSN and path maxima
+  sram_2p_128x64 u_base_lo (
+    .clk         (clk),
+    .read_enable (read_enable),
+    .read_row    (read_row),
+    .read_data   (base_read_wide[63:0]),
+    .write_enable(state_write_enable),
+    .write_row   (state_write_row),
+    .write_data  (base_write_wide[63:0]),
+    .write_mask  (full_mask)
+  );
+
+  sram_2p_128x64 u_base_hi (
+    .clk         (clk),
+    .read_enable (base_hi_read_enable),
+    .read_row    (read_row),
+    .read_data   (base_read_wide[127:64]),
+    .write_enable(base_hi_write_enable),
+    .write_row   (state_write_row),
+    .write_data  (base_write_wide[127:64]),
+    .write_mask  (full_mask)
+  );
+
+endmodule
