@@ -362,8 +362,8 @@ Where requests meet
    * - a new packet against acknowledgments in flight, for the in-flight count of ``WINDOW_LIMIT`` and ``OVERFLOW``
      - A record is checked against the base as moved by every acknowledgment accepted five or more edges before it.
        Acknowledgments accepted later are not yet counted.
-   * - two window updates of one connection while ``wupd_ready`` is low
-     - The queued update is replaced by the newer one. The update on offer is not changed.
+   * - a window update of a connection that already has one waiting in the queue
+     - The waiting update is replaced in its place by the newer one. The update on offer is not changed.
    * - a counter increment and a register write to that counter in one ``core_clk`` cycle
      - The written value is loaded and the increment of that cycle is lost.
    * - a register write and a record or acknowledgment that reads the register

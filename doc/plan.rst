@@ -131,8 +131,9 @@ Descriptors leave in the order in which their acknowledgments were accepted, and
 PSN order, oldest first. The block offers one descriptor a cycle. It holds up to 32 in its queue, and loss vectors
 waiting to be turned into descriptors in its scanner buffer.
 
-Window updates leave in the order in which they were produced. While ``wupd_ready`` is low, a new update of a connection
-that already has one queued replaces it.
+Window updates leave in the order in which they were produced. A new update of a connection that already has one
+waiting in the queue, not on offer, replaces that one in its place, so the scheduler may see fewer updates than the
+acknowledgments produced, but always the newest base. Updates wait in the queue only after ``wupd_ready`` has been low.
 
 The scheduler must discard a descriptor whose PSN lies below a base that it has already been given for that session,
 and any word whose session number is not the connection's current one. A descriptor can trail a window update that
