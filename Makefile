@@ -28,3 +28,21 @@ design_files = $(shell echo 'package require json; puts [join [dict get [json::j
 include tech/tech.mk
 include tools/tools.mk
 -include flow/flow.mk
+
+# Test command of CI
+# The function checks need only the sources. The flow runs through global placement with its gates, the
+# placed netlist is proved equal to the RTL, and the early sign-off judges the placed DEF.
+SIGNOFF_CONFIG := signoff/tx_scoreboard.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-function test-early
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+test-early: $(FLOW_BUILD)/3_global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+test: test-function tech-check ci-flow
+	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/3_global_place.v
+	$(MAKE) test-early

@@ -3,7 +3,8 @@ Interface of the transmit scoreboard
 
 This page gives every port, word and register of ``tx_scoreboard`` as seen from outside. The rules by which the block
 changes its state are in the specification (the plan, sections Send records, Acknowledgments and Loss). Where two
-requests can meet on one connection, register or port, the outcome is stated here.
+requests can meet on one connection, register or port, the outcome is stated here. The block is built with ``PATHS``
+= 4 paths per connection, so path tags run from 0 to 3.
 
 Ports
 -----

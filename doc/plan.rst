@@ -201,7 +201,7 @@ handshake completes at edge n is in stage A\ *k* from edge n + *k* on.
    * - stage
      - work
    * - A0 port
-     - ``ack_data`` captured at the pins. The row address goes from here to the read port of all twelve macros, which
+     - ``ack_data`` captured at the pins. The row address goes from here to the read port of every macro, which
        read at edge n + 1.
    * - A1 issue
      - one operation per cycle: an acknowledgment, an open or a retransmission mark. Next-PSN offset, open bit and session
@@ -264,10 +264,10 @@ only a typical corner.
      - ``u_lost_lo``, ``u_lost_hi``
      - lost bit of each slot
    * - tag
-     - ``u_tag0_lo`` to ``u_tag2_hi``
-     - bit plane 0, 1 or 2 of each slot's path tag
+     - ``u_tag0_lo`` to ``u_tag1_hi``
+     - bit plane 0 or 1 of each slot's path tag, and plane 2 in ``u_tag2_lo`` and ``u_tag2_hi`` where ``PATHS`` is above 4
    * - base
-     - ``u_base_lo``, ``u_base_hi``
+     - ``u_base_lo``, and ``u_base_hi`` where ``PATHS`` is above 5
      - base PSN (24 bits), and per path a valid bit and the 7-bit offset of M(p) above the base
 
 Sends write only the tag macros and the flops. The acknowledge pipeline owns every read port and the write ports of the
@@ -297,9 +297,9 @@ Floorplan
 The outline is a 2:1 rectangle with its long edge south, sized for 52% starting utilization, which counts the standard
 cells (scan flops included) and the macros over the core area after synthesis and before placement.
 
-The twelve macros stand in one row along the north edge, in R0 or MY, in facing pairs whose pins share a channel that
-holds the read registers. The slot 0 to 63 macros lie west, the two base macros in the centre and the slot 64 to 127
-macros east. The slot logic of A3 to A5 lies below its own macros, and the per-path logic, the loop control and the
+The macros stand in one row along the north edge, in R0 or MY, in facing pairs whose pins share a channel that
+holds the read registers. The slot 0 to 63 macros lie west, the base macro in the centre, facing a channel of its
+own, and the slot 64 to 127 macros east. The slot logic of A3 to A5 lies below its own macros, and the per-path logic, the loop control and the
 scanner in the centre.
 
 The south edge carries, from west to east, send, retransmit and window update, where the transmit scheduler abuts, then
@@ -315,6 +315,107 @@ Technology
 The seven-metal technology is derived at build time from the installed kit by removing M8, M9, V7 and V8, and every
 via and via rule that names them, from the technology LEF, the routing layers, the extraction rules and the layer map.
 Nothing else changes. Signals route on M2 to M7.
+
+Trial synthesis and the number of paths
+---------------------------------------
+
+``PATHS``, the number of paths of a connection, moves the size most, and any value from 4 to 8 is accepted. The trial
+synthesis ran at each value from the same RTL and went through global and detailed placement with scan flops, taps and
+placement repair. The placed count includes taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PATHS``
+     - macros
+     - synthesized cells
+     - flops
+     - placed instances
+     - outline at 52%
+   * - 4
+     - 9
+     - 47,739
+     - 12,048
+     - 53,367
+     - 204.1 x 102.1 um
+   * - 5
+     - 11
+     - 54,156
+     - 13,633
+     - 60,415
+     -
+   * - 6
+     - 12
+     - 56,249
+     - 13,681
+     - 62,965
+     -
+   * - 8
+     - 12
+     - 57,856
+     - 13,777
+     - 64,848
+     - 224.6 x 112.3 um
+
+``PATHS`` is set to 4, which comes nearest the target of about 50,000 placed instances. The tags then take two bits
+in four macros, and the base row (24 bits and four 8-bit maxima) fits one macro, so the block has nine macros:
+``u_acked_lo``, ``u_acked_hi``, ``u_lost_lo``, ``u_lost_hi``, ``u_tag0_lo``, ``u_tag0_hi``, ``u_tag1_lo``,
+``u_tag1_hi`` and ``u_base_lo``. Path tags 4 to 7 are malformed, and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_3`` are the
+only distance registers.
+
+Cells by unit at ``PATHS`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_align``
+     - 14,750
+     - 2,215
+     - 1,836
+   * - ``u_scan``
+     - 11,858
+     - 4,809
+     - 2,166
+   * - ``u_send``
+     - 8,670
+     - 2,114
+     - 1,341
+   * - ``u_track``
+     - 5,955
+     - 882
+     - 712
+   * - ``u_bank``
+     - 2,562
+     - 599
+     - 374
+   * - ``u_wupd``
+     - 1,837
+     - 713
+     - 333
+   * - ``u_merge``
+     - 1,686
+     - 623
+     - 262
+   * - ``u_reg``
+     - 270
+     - 87
+     - 40
+   * - ``u_state`` and top
+     - 151
+     - 6
+     - 2,492, of which 2,477 are macros
+   * - total
+     - 47,739
+     - 12,048
+     - 9,556
+
+The scanner is twice the first estimate, since each of its eight buffer entries holds a loss vector with its tags.
+The aligner holds the per-path priority encoders and the checks of pending retransmission marks. The figures come
+from the synthesis run of the trial and are estimates of the placed design.
 
 Budgets
 -------

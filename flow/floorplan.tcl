@@ -62,29 +62,48 @@ puts [format "core %.3f x %.3f um, cells %.1f um2 (scan flops counted), macros %
   $core_width $core_height $cell_area $macro_area $utilization]
 
 # Place the macros in one row along the north edge
-# West to east: the five slot 0 to 63 macros, the two base macros, the five slot 64 to 127
-# macros. Pins are on the left edge (R0), or the right (MY), so each pair below faces across a
-# channel that holds the read registers of both and the hold buffers of their inputs. The
-# acked and base pairs sit nearest the centre, where the merge loop is placed.
-set pairs {
-  u_tag0_lo  u_tag1_lo
-  u_tag2_lo  u_lost_lo
-  u_acked_lo u_base_lo
-  u_base_hi  u_acked_hi
-  u_lost_hi  u_tag2_hi
-  u_tag1_hi  u_tag0_hi
+# West to east: the slot 0 to 63 macros, the base macros, the slot 64 to 127 macros. Pins are on
+# the left edge (R0), or the right (MY), so each pair below faces across a channel that holds the
+# read registers of both and the hold buffers of their inputs. The acked and base macros sit
+# nearest the centre, where the merge loop is placed. PATHS of 4 leaves out the third tag plane,
+# and PATHS of 5 or less fits the base row into one macro.
+set row_order {
+  u_tag0_lo u_tag1_lo u_tag2_lo u_lost_lo u_acked_lo u_base_lo
+  u_base_hi u_acked_hi u_lost_hi u_tag2_hi u_tag1_hi u_tag0_hi
 }
 set by_unit {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $macro_master ||
-      ![regexp {^u_state/(u_[a-z0-9_]+)/u_macro$} [$inst getName] -> unit]} {
+      ![regexp {^u_state/(u_[a-z0-9_]+)/u_macro$} [$inst getName] -> unit] || $unit ni $row_order} {
     error "floorplan: unexpected macro [$inst getName] ([[$inst getMaster] getName])"
   }
   dict set by_unit $unit $inst
 }
-if {[dict size $by_unit] != [llength $pairs] || [llength $macros] != [llength $pairs]} {
-  error "floorplan: [llength $macros] macros found for [llength $pairs] places"
+set present [lmap unit $row_order {expr {[dict exists $by_unit $unit] ? $unit : [continue]}}]
+if {[llength $present] != [llength $macros] || [llength $present] < 2} {
+  error "floorplan: [llength $macros] macros found, [llength $present] of them in the row order"
 }
+
+# Pair the macros from both ends toward the centre
+# A macro left without a partner faces a channel of its own.
+proc pair_up {units} {
+  set groups {}
+  for {set index 0} {$index < [llength $units]} {incr index 2} {
+    lappend groups [list [lindex $units $index] [lindex $units [expr {$index + 1}]]]
+  }
+  return $groups
+}
+set half [expr {[llength $present] / 2}]
+set pairs [pair_up [lrange $present 0 [expr {$half - 1}]]]
+foreach unit [lrange $present $half end-$half] {
+  lappend pairs [list $unit {}]
+}
+set east_pairs {}
+foreach group [pair_up [lreverse [lrange $present end-[expr {$half - 1}] end]]] {
+  lappend east_pairs [expr {[lindex $group 1] eq "" ? $group : [lreverse $group]}]
+}
+lappend pairs {*}[lreverse $east_pairs]
+puts "macro pairs, west to east: [join [lmap group $pairs {join $group +}] {, }]"
 set master [$db findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $units}]
 set macro_height [expr {double([$master getHeight]) / $units}]
@@ -124,8 +143,8 @@ proc between_tracks {x orient} {
 
 # Share the spare width equally among the channels
 # One M5 pitch a macro is held back for lining the pins up.
-set channel_count [expr {[llength $pairs] / 2}]
-set spare [expr {$core_width - [llength $pairs] * ($macro_width + $m5_pitch)}]
+set channel_count [llength $pairs]
+set spare [expr {$core_width - [llength $macros] * ($macro_width + $m5_pitch)}]
 set channel [expr {floor($spare / $channel_count / $site_width) * $site_width}]
 if {$channel < 5.0} {
   error "floorplan: channels of $channel um leave no room for the read registers"
@@ -137,20 +156,23 @@ foreach layer {M1 M2 M3 M4} {
 }
 set x $m
 set channels {}
-foreach {west east} $pairs {
+foreach group $pairs {
+  lassign $group west east
   set x [between_tracks [expr {$x + $back_gap}] MY]
   place_macro -macro_name [[dict get $by_unit $west] getName] -location [list $x $macro_y] -orientation MY -exact
   set x [expr {$x + $macro_width}]
   set channel_west $x
   set x [between_tracks [expr {$x + $channel}] R0]
   lappend channels [list $channel_west $x]
-  place_macro -macro_name [[dict get $by_unit $east] getName] -location [list $x $macro_y] -orientation R0 -exact
-  set x [expr {$x + $macro_width}]
+  if {$east ne ""} {
+    place_macro -macro_name [[dict get $by_unit $east] getName] -location [list $x $macro_y] -orientation R0 -exact
+    set x [expr {$x + $macro_width}]
+  }
 }
 foreach inst $macros {
   $inst setPlacementStatus LOCKED
 }
-puts [format "macros: 12 in the north row, channels %.3f um" $channel]
+puts [format "macros: %d in the north row, channels %.3f um" [llength $macros] $channel]
 check_macros
 
 # Place the pins from the pin order file

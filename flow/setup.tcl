@@ -28,6 +28,7 @@ proc run_clean {label command {allowed {}}} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+  write_verilog $::build/$name.v
   puts "saved $name"
 }
 
@@ -79,8 +80,15 @@ if {[info exists ::env(STAGE_INPUT)]} {
 # Read the functional constraints
 # Once the tree is built, reading them times the design, and the first timing run reports that
 # the kit's fast SIMPLE_RVT view has XOR and XNOR arcs that the slow one lacks (STA-1122). That
-# is no fault of the constraints.
-run_clean "constraints" {read_sdc $::env(SDC_FILE)} {STA-1122}
+# is no fault of the constraints. The port delays then count from the registers' mean clock
+# arrival, which needs wire estimates, so a stage behind the tree reads the constraints itself
+# once it has parasitics.
+proc read_constraints {} {
+  run_clean "constraints" {read_sdc $::env(SDC_FILE)} {STA-1122}
+}
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  read_constraints
+}
 
 # Set wire values and routing layers
 # Clock wires are estimated on M5, which carries the trunk, and not with the platform's clock figure.
@@ -98,3 +106,7 @@ if {[info exists ::env(STAGE_INPUT)]} {
 # Bar cells from repair
 # The scan flops and clock gates are placed by the scan step and synthesis alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Free the delay cells for hold repair
+# One of them gives the delay of three buffers, which saves a third of the hold cells.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

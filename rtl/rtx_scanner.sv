@@ -1,6 +1,8 @@
 // Retransmit scanner
 
-module rtx_scanner (
+module rtx_scanner #(
+  parameter int TAG_PLANES = 3
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
@@ -280,7 +282,6 @@ module rtx_scanner (
       head_vector <= oldest_vector;
       head_tag0 <= oldest_tag0;
       head_tag1 <= oldest_tag1;
-      head_tag2 <= oldest_tag2;
       head_base <= oldest_base;
       head_session <= oldest_session;
       head_slice <= oldest_slice;
@@ -289,12 +290,20 @@ module rtx_scanner (
       head_vector <= loss_vector;
       head_tag0 <= loss_tag0;
       head_tag1 <= loss_tag1;
-      head_tag2 <= loss_tag2;
       head_base <= loss_base;
       head_session <= loss_session;
       head_slice <= slice;
       head_row <= loss_row;
     end
+  end
+
+  // Keep the third tag plane only where the tags have three bits
+  if (TAG_PLANES > 2) begin : g_head_plane2
+    always_ff @(posedge head_clk) begin
+      head_tag2 <= stored_busy ? oldest_tag2 : loss_tag2;
+    end
+  end else begin : g_head_no_plane2
+    assign head_tag2 = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -385,11 +394,18 @@ module rtx_scanner (
       vector <= loss_vector;
       tag0 <= loss_tag0;
       tag1 <= loss_tag1;
-      tag2 <= loss_tag2;
       base <= loss_base;
       session <= loss_session;
       slice_number <= slice;
       row <= loss_row;
+    end
+
+    if (TAG_PLANES > 2) begin : g_plane2
+      always_ff @(posedge stored_clk[i]) begin
+        tag2 <= loss_tag2;
+      end
+    end else begin : g_no_plane2
+      assign tag2 = '0;
     end
 
     assign stored_vector[i] = vector;

@@ -1,7 +1,7 @@
 // Transmit multipath scoreboard
 
 module tx_scoreboard #(
-  parameter int PATHS = 8
+  parameter int PATHS = 4
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,
@@ -507,7 +507,9 @@ module tx_scoreboard #(
   );
 
   // Retransmit scanner, A6 and A7
-  rtx_scanner u_scan (
+  rtx_scanner #(
+    .TAG_PLANES(TAG_BITS)
+  ) u_scan (
     .clk          (core_clk),
     .rst          (core_rst),
     .test_enable  (scan_en),
