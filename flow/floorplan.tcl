@@ -74,7 +74,7 @@ set row_order {
 set by_unit {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $macro_master ||
-      ![regexp {^u_state/(u_[a-z0-9_]+)/u_macro$} [$inst getName] -> unit] || $unit ni $row_order} {
+      ![regexp {^u_state/(?:g_[a-z0-9_]+[./])?(u_[a-z0-9_]+)/u_macro$} [$inst getName] -> unit] || $unit ni $row_order} {
     error "floorplan: unexpected macro [$inst getName] ([[$inst getMaster] getName])"
   }
   dict set by_unit $unit $inst

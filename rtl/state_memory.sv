@@ -37,11 +37,6 @@ module state_memory #(
   logic [127:0] base_write_wide;
   logic [127:0] base_read_wide;
   logic [127:0] tag_read [3];
-  logic         tag2_read_enable;
-  logic         tag2_write_lo;
-  logic         tag2_write_hi;
-  logic         base_hi_read_enable;
-  logic         base_hi_write_enable;
 
   // Write whole rows for acked, lost and base
   assign full_mask = '1;
@@ -56,25 +51,49 @@ module state_memory #(
   assign base_write_wide = 128'(base_write_data);
   assign read_base = base_read_wide[BASE_BITS-1:0];
 
-  // Idle the third tag plane and the upper base half when PATHS leaves them unused
-  if (TAG_BITS > 2) begin : g_tag2_used
-    assign tag2_read_enable = read_enable;
-    assign tag2_write_lo = tag_write_lo;
-    assign tag2_write_hi = tag_write_hi;
+  // Build the third tag plane and the upper base half only where PATHS needs them
+  if (TAG_BITS > 2) begin : g_tag2
+    sram_2p_128x64 u_tag2_lo (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_row    (read_row),
+      .read_data   (tag_read[2][63:0]),
+      .write_enable(tag_write_lo),
+      .write_row   (tag_write_row),
+      .write_data  ({64{tag_bits[2]}}),
+      .write_mask  (slot_mask)
+    );
+
+    sram_2p_128x64 u_tag2_hi (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_row    (read_row),
+      .read_data   (tag_read[2][127:64]),
+      .write_enable(tag_write_hi),
+      .write_row   (tag_write_row),
+      .write_data  ({64{tag_bits[2]}}),
+      .write_mask  (slot_mask)
+    );
+
     assign read_tags = {tag_read[2], tag_read[1], tag_read[0]};
-  end else begin : g_tag2_idle
-    assign tag2_read_enable = 1'b0;
-    assign tag2_write_lo = 1'b0;
-    assign tag2_write_hi = 1'b0;
+  end else begin : g_no_tag2
+    assign tag_read[2] = '0;
     assign read_tags = {tag_read[1], tag_read[0]};
   end
 
-  if (BASE_BITS > 64) begin : g_base_hi_used
-    assign base_hi_read_enable = read_enable;
-    assign base_hi_write_enable = state_write_enable;
-  end else begin : g_base_hi_idle
-    assign base_hi_read_enable = 1'b0;
-    assign base_hi_write_enable = 1'b0;
+  if (BASE_BITS > 64) begin : g_base_hi
+    sram_2p_128x64 u_base_hi (
+      .clk         (clk),
+      .read_enable (read_enable),
+      .read_row    (read_row),
+      .read_data   (base_read_wide[127:64]),
+      .write_enable(state_write_enable),
+      .write_row   (state_write_row),
+      .write_data  (base_write_wide[127:64]),
+      .write_mask  (full_mask)
+    );
+  end else begin : g_no_base_hi
+    assign base_read_wide[127:64] = '0;
   end
 
   // Acknowledged bits
@@ -168,28 +187,6 @@ module state_memory #(
     .write_mask  (slot_mask)
   );
 
-  sram_2p_128x64 u_tag2_lo (
-    .clk         (clk),
-    .read_enable (tag2_read_enable),
-    .read_row    (read_row),
-    .read_data   (tag_read[2][63:0]),
-    .write_enable(tag2_write_lo),
-    .write_row   (tag_write_row),
-    .write_data  ({64{tag_bits[2]}}),
-    .write_mask  (slot_mask)
-  );
-
-  sram_2p_128x64 u_tag2_hi (
-    .clk         (clk),
-    .read_enable (tag2_read_enable),
-    .read_row    (read_row),
-    .read_data   (tag_read[2][127:64]),
-    .write_enable(tag2_write_hi),
-    .write_row   (tag_write_row),
-    .write_data  ({64{tag_bits[2]}}),
-    .write_mask  (slot_mask)
-  );
-
   // Base PSN and path maxima
   sram_2p_128x64 u_base_lo (
     .clk         (clk),
@@ -199,17 +196,6 @@ module state_memory #(
     .write_enable(state_write_enable),
     .write_row   (state_write_row),
     .write_data  (base_write_wide[63:0]),
-    .write_mask  (full_mask)
-  );
-
-  sram_2p_128x64 u_base_hi (
-    .clk         (clk),
-    .read_enable (base_hi_read_enable),
-    .read_row    (read_row),
-    .read_data   (base_read_wide[127:64]),
-    .write_enable(base_hi_write_enable),
-    .write_row   (state_write_row),
-    .write_data  (base_write_wide[127:64]),
     .write_mask  (full_mask)
   );
 

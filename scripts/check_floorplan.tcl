@@ -104,6 +104,8 @@ foreach inst [$block getInsts] {
 puts [format "INFO placed utilization %.2f%% with taps and repairs" [expr {100.0 * $placed_area / $core_area}]]
 
 # Check the macros: one row on the north edge, R0 or MY, on grid, apart
+# PATHS = 4 gives nine macros: two each of acked, lost and two tag planes, and one base.
+set macro_count 9
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -141,7 +143,7 @@ foreach inst $macros {
 if {[dict size $rows_y] > 1} {
   lappend faults "the macros stand in [dict size $rows_y] rows"
 }
-report macros [expr {[llength $macros] == 12 && [llength $faults] == 0}] \
+report macros [expr {[llength $macros] == $macro_count && [llength $faults] == 0}] \
   [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[llength $macros] macros, one north row, R0 or MY"}]
 
 # Check the keep-outs: rows cut back from each pin edge and south side, and a density cap
