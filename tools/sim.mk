@@ -40,15 +40,15 @@ define sim_runs
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(SIM_DIR)/logs/$(1)$(4)-$$(echo $$run | tr -d '+' | tr ',=' '-_').log; \
 	  start=$$(date +%s%N); \
-	  $(2) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  status=0; $(2) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  spent=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + spent)); \
-	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	  verdict=FAIL; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE '$(SIM_FAILURE)' $$log; then verdict=PASS; fi; \
 	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
-	  figures=$$(grep -E '^FIGURE' $$log | grep -v '^FIGURE cycles' | cut -d' ' -f2- | tr '\n' ' '); \
+	  figures=$$(grep -E '^FIGURE' $$log | grep -v '^FIGURE cycles' | cut -d' ' -f2- | tr '\n' ' ' || true); \
 	  printf '%s: %-24s %s %6d ms  %s\n' $(1)$(4) "$$args" $$verdict $$spent "$$figures"; \
-	  [ $$verdict = PASS ] || grep -m3 -E '$(SIM_FAILURE)' $$log | sed 's/^/    /'; \
+	  [ $$verdict = PASS ] || { grep -m3 -E '$(SIM_FAILURE)' $$log | sed 's/^/    /' || true; }; \
 	done; \
 	echo "$(1)$(4): $$failed failed, $$total ms in all"; \
 	if [ $(5) -gt 0 ] && [ $$total -gt $$(( $(5) * 1000 )) ]; then \
