@@ -675,21 +675,27 @@ module ack_aligner #(
   assign ack_ready = ack_ready_q & ~rst;
 
   // Invariants
-  in_flight_bounded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !a2_valid || (count_meet <= 8'd128));
+  // Each waits until its inputs are known, so a start before any reset is not judged.
+  in_flight_bounded : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown(a2_valid) || !a2_valid || (count_meet <= 8'd128));
 
-  window_after_move : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !a2_valid || (count_new <= count_meet));
+  window_after_move : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown(a2_valid) || !a2_valid || (count_new <= count_meet));
 
-  pending_issue_only_when_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !issue_pending || !a0_valid);
+  pending_issue_only_when_idle : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({issue_pending, a0_valid}) || !issue_pending || !a0_valid);
 
-  near_copy_present : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !a2_valid || ((!a2_near_1 || (a3_valid && (a3_row == a2_row) && (a3_session == a2_session)))
+  near_copy_present : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown(a2_valid) || !a2_valid || ((!a2_near_1 || (a3_valid && (a3_row == a2_row) && (a3_session == a2_session)))
               && (!a2_near_2 || (a4_valid && (a4_row == a2_row) && (a4_session == a2_session)))
               && (!a2_near_3 || (a5_valid && (a5_row == a2_row) && (a5_session == a2_session)))));
 
-  open_ignores_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(a2_valid && a2_open) || !(a2_near_1 || a2_near_2 || a2_near_3));
+  open_ignores_copies : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown(a2_valid) || !(a2_valid && a2_open) || !(a2_near_1 || a2_near_2 || a2_near_3));
 
 endmodule

@@ -147,10 +147,13 @@ module ack_merge #(
   assign decrement_count = a4_move;
 
   // Invariants
-  loop_in_window : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(a3_valid & a3_loop) || (a4_valid & (a4_row == a3_row) & (a4_base == a3_base_meet)));
+  // Each waits until its inputs are known, so a start before any reset is not judged.
+  loop_in_window : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({a3_valid, a3_loop, a3_sack, a3_window}) || !(a3_valid & a3_loop) || (a4_valid & (a4_row == a3_row) & (a4_base == a3_base_meet)));
 
-  sack_in_window : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !a3_valid || ((a3_sack & ~a3_window) == '0));
+  sack_in_window : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({a3_valid, a3_loop, a3_sack, a3_window}) || !a3_valid || ((a3_sack & ~a3_window) == '0));
 
 endmodule

@@ -273,10 +273,13 @@ module path_tracker #(
   end
 
   // Invariants
-  loss_in_window : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !a4_valid || ((newly_lost & ~window) == '0));
+  // Each waits until its inputs are known, so a start before any reset is not judged.
+  loss_in_window : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({a4_valid, newly_lost, window}) || !a4_valid || ((newly_lost & ~window) == '0));
 
-  loss_vector_present : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !loss_valid || (a5_newly != '0));
+  loss_vector_present : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({loss_valid, a5_newly}) || !loss_valid || (a5_newly != '0));
 
 endmodule

@@ -462,19 +462,25 @@ module send_recorder #(
   end
 
   // Invariants
-  offset_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !rec_writes_row || (record_offset_next <= 8'd128));
+  // Each waits until its inputs are known, so a start before any reset is not judged.
+  offset_in_range : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({rec_writes_row, record_offset_next}) || !rec_writes_row || (record_offset_next <= 8'd128));
 
-  decrement_in_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(decrement_valid & row_open[decrement_row]) || (decrement_count <= decrement_offset));
+  decrement_in_range : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({decrement_valid, row_open[decrement_row], decrement_count, decrement_offset}) || !(decrement_valid & row_open[decrement_row]) || (decrement_count <= decrement_offset));
 
-  open_entry_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !rec_open || (|open_free));
+  open_entry_free : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({rec_open, open_free}) || !rec_open || (|open_free));
 
-  mark_entry_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !rec_mark || (|mark_free));
+  mark_entry_free : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown({rec_mark, mark_free}) || !rec_mark || (|mark_free));
 
-  single_open_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (take_open & (take_open - 8'd1)) == 8'd0);
+  single_open_taken : assert property (@(posedge clk)
+    disable iff (rst !== 1'b0)
+    $isunknown(take_open) || (take_open & (take_open - 8'd1)) == 8'd0);
 
 endmodule

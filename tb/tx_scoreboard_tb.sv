@@ -524,6 +524,7 @@ module tx_scoreboard_tb;
   seen_t update_log[$];
   bit measure_latency = 0;
   int last_latency = -1;
+  bit latency_measured[int];
   int worst_latency = -1;
   int sends_accepted = 0;
   int acks_accepted = 0;
@@ -655,10 +656,12 @@ module tx_scoreboard_tb;
         fail($sformatf("window update withdrawn or changed on offer: %s", describe_update(wupd_pending_word)));
     end
 
-    // latency of a descriptor's first offer
+    // latency of an acknowledgment's first descriptor
+    // Later descriptors of the same acknowledgment follow one a cycle and are not its latency.
     if (live && sample_rtx_valid === 1'b1 && !rtx_pending) begin
       accept = model.head_descriptor_edge(sample_rtx_data);
-      if (accept >= 0) begin
+      if (accept >= 0 && !latency_measured.exists(accept)) begin
+        latency_measured[accept] = 1'b1;
         last_latency = edge_number - accept;
         if (measure_latency && last_latency > worst_latency) worst_latency = last_latency;
       end
