@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with 5% OCV and 35 ps setup uncertainty. Hold is not
+judged before the clock tree. Area is the standard-cell area with scan flops, without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, ``PATHS`` 4 to 8
+     - ``2e19621``
+     - detailed placement, four values
+     - 0 at each
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 7,957 at ``PATHS`` 4, 9,369 at 8
+     - ``trial_synthesis.rst``
+   * - first placement at ``PATHS`` 4
+     - ``d606773``
+     - detailed placement
+     - 0 (worst +69.6)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 7,957 at the floorplan, 53.5% utilization placed
+     - ``placement.rst``
