@@ -60,7 +60,7 @@ endef
 sim_start = @mkdir -p $(SIM_DIR)/logs; rm -f $(SIM_DIR)/logs/failures
 sim_verdict = @if [ -s $(SIM_DIR)/logs/failures ]; then echo "bench: FAIL"; exit 1; else echo "bench: PASS"; fi
 
-.PHONY: bench bench-poppy bench-build sim-force
+.PHONY: bench bench-four-state bench-build sim-force
 
 bench-build: $(SIM_VERILATOR)
 
@@ -90,7 +90,7 @@ $(SIM_DIR)/poppy.f: $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
 	@printf '%s\n' $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH) > $@
 
 # Every run in four states, then both resets from a random two-state start of the block
-bench-poppy: $(SIM_DIR)/poppy.f
+bench-four-state: $(SIM_DIR)/poppy.f
 	$(sim_start)
 	$(call sim_runs,poppy,$(SIM_POPPY),$(SIM_RUNS),,0)
 	$(call sim_runs,poppy,$(SIM_POPPY_START),+test=both_resets,-random-start,0)
