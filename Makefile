@@ -38,7 +38,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function test-early
 
-test-function:
+test-function: $(TECH_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 test-early: $(FLOW_BUILD)/3_global_place.def
