@@ -61,5 +61,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the sixteen scan chains are stitched by location after the first global placement"
 
+# Clock-domain crossings of the register port and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg.xreq", "u_bank.xack"]
+reason = "the request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg.xwe", "u_reg.xaddr", "u_reg.xwdata"]
+to = ["u_bank.access_we", "u_bank.access_addr", "u_bank.access_wdata"]
+reason = "held stable while the request is up, and loaded by core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank.xrdata", "u_bank.xerr"]
+to = ["u_reg.reg_rdata", "u_reg.reg_err"]
+reason = "held stable while the acknowledge is up, and loaded by reg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized into core_clk and used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.meta", "u_reg_rst_core_sync.meta"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized into reg_clk, and into core_clk for the core side of the register crossing"
+
 [power]
 workload = "test=workload"
