@@ -95,3 +95,7 @@ bench-four-state: $(SIM_DIR)/poppy.f
 	$(call sim_runs,poppy,$(SIM_POPPY),$(SIM_RUNS),,0)
 	$(call sim_runs,poppy,$(SIM_POPPY_START),+test=both_resets,-random-start,0)
 	$(sim_verdict)
+
+# Scan shift simulation of the netlist in the four-state simulator, one process for all chains
+SCAN_SIMULATOR := poppy sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --cache {build}/cache
+SCAN_GROUPS := 1
