@@ -28,6 +28,7 @@ design_files = $(shell echo 'package require json; puts [join [dict get [json::j
 include tech/tech.mk
 include tools/tools.mk
 include tools/sim.mk
+include scripts/scan.mk
 -include flow/flow.mk
 
 # Test command of CI
