@@ -29,6 +29,7 @@ include tech/tech.mk
 include tools/tools.mk
 include tools/sim.mk
 include scripts/scan.mk
+include model/model.mk
 -include flow/flow.mk
 
 # Test command of CI

@@ -45,5 +45,6 @@ The transmit scheduler must:
 * not open one connection eight times while a word of it is on offer and not taken,
 * recover a lost retransmission with its own timer, since the block declares a packet lost at most once a session.
 
-The receive pipeline must keep every cumulative PSN within 128 below the base it last caused. Software must lower
+The receive pipeline must keep every cumulative PSN within 128 below the base it last caused, and must pass no
+acknowledgment of a connection's earlier session once the open record of its new session has been sent. Software must lower
 ``reg_req`` after a register reset before it starts an access again.

@@ -137,7 +137,9 @@ acknowledgments produced, but always the newest base. Updates wait in the queue 
 
 The scheduler must discard a descriptor whose PSN lies below a base that it has already been given for that session,
 and any word whose session number is not the connection's current one. A descriptor can trail a window update that
-passes its PSN by up to the depth of the pipeline, so the first rule matters. A stale descriptor whose retransmission
+passes its PSN by the depth of the pipeline, and by longer while ``rtx_ready`` is low, since window updates keep
+flowing while descriptors wait in their queue, so the first rule matters. It holds as long as a descriptor is taken
+before its connection's base moves 2^23 past it. A stale descriptor whose retransmission
 is not discarded would rewrite the tag of the newer packet in the same slot.
 
 The session number has three bits. Words of a session are told apart from those of the next seven sessions. You must not
@@ -229,7 +231,19 @@ handshake completes at edge n is in stage A\ *k* from edge n + *k* on.
 
 Everything that depends only on the acknowledgment or the tags is computed before A4. The A4 loop holds the forwarding
 multiplexer, the OR of the bitmap, one 8-bit comparison per path, the base advance and the clearing of freed slots, about
-350 bits of state. The lost bits form a second single-cycle loop at A5. Every operation between A1 and A5 on a connection
+350 bits of state. The lost bits form a second single-cycle loop at A5.
+
+An operation reads its rows at the edge at which it enters A1, and the acked and base rows are written at the edge at
+which it leaves A4, the lost row as it leaves A5. Two operations on one connection can therefore meet at every spacing
+from 1 to 6 cycles, and the forwarding covers each of them. Every write of an acked, base or lost row is copied into the
+row held by each younger operation of that connection, including the one whose read falls on the write's edge and so
+returns unknown bits. A3 aligns to the result base of the operation at A4, and applies to its lost bits the opens,
+retransmission marks and freed slots of the operations at A4 and A5 both, since taking the newest copy alone misses a
+mark that the older one carries. The tag of a send record is forwarded only into the A2 data of the read at its own
+edge. Forwarding it to operations already further on would give an acknowledgment accepted before a retransmission the
+new tag, against the order of requests.
+
+Every operation between A1 and A5 on a connection
 whose session has changed since its issue is cancelled. It writes nothing that survives, and its flops changes,
 descriptors and window updates are dropped. A session number of three bits cannot repeat in the four cycles from A1 to
 A5, since at most one open is accepted per cycle.
@@ -452,4 +466,26 @@ Integration
 The transmit scheduler must send new packets of a connection with consecutive PSNs, start each session with an open
 record, discard stale descriptors and words of earlier sessions as in Outputs, and recover a lost retransmission with its
 own timer. The receive pipeline must give each acknowledgment a cumulative PSN no more than 128 below the base it
-last caused, or the acknowledgment is dropped.
+last caused, or the acknowledgment is dropped. Once the open record of a new session has been sent, it must pass no
+acknowledgment of the connection's earlier sessions, since the acknowledgment word carries no session number. An old
+acknowledgment whose cumulative PSN falls in the new window would move the new session's base over packets that never
+arrived.
+
+Model checking
+--------------
+
+The acknowledgment and loss rules were model-checked in Murphi (the protocol models, run by ``make model`` outside
+CI) at one connection, two paths and a window of four slots. The message model found no error in 3.7 million states and
+showed why four rules are needed: without the scheduler's discard of stale descriptors a retransmission rewrites the
+tag of another PSN, without the retransmission mark a packet is declared lost while its copy is in flight, without the
+scheduler's timer the window deadlocks at the first tail loss, and an acknowledgment of an earlier session that arrives
+after a reopen moves the new base over packets that never arrived. The last is the integration rule above.
+
+The pipeline model clocks A1 to A5 with the macro rows, the send write port and the pending tables, and compares each
+retiring operation with the sequential rules. With only the forwarding of the first plan it failed at every spacing
+from 2 to 5: an operation read a row that an older one then wrote back, or read unknown bits at the write edge. The
+write snoop described in Pipeline closed all of them, and the model then found no error in 11 million states. It also
+found that A3 must apply the marks of both older operations, and that a retransmission's tag must not reach operations
+accepted before it. Each counterexample is a directed test of the bench. The models leave out the scanner and the
+output queues, credits, full tables, overflow, the window limit, counters, session wrap and changes of the loss
+distance, which the bench covers.
