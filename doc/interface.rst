@@ -234,7 +234,8 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, and hold them until ``reg_ack`` is high. The block then holds ``reg_rdata`` and ``reg_err`` stable
 while ``reg_ack`` is high. You lower ``reg_req``, the block lowers ``reg_ack``, and only then may you start the next
-access. A write returns 0 on ``reg_rdata``. ``reg_err`` is 1 for an address that is not in the table below, or whose
+access. A write returns 0 on ``reg_rdata``. Between accesses ``reg_rdata`` and ``reg_err`` keep the last response,
+and a register reset clears both to 0. ``reg_err`` is 1 for an address that is not in the table below, or whose
 bits 1:0 are not 0. Such a read returns 0, and such a write changes nothing. Bits that a register does not have read as
 0 and ignore writes.
 

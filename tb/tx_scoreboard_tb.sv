@@ -1746,6 +1746,276 @@ module tx_scoreboard_tb;
     end
   endtask
 
+  // two neighbouring losses are the last of a vector, below a base slot where the window wraps
+  task automatic case_adjacent_losses(int row, bit [23:0] start, int first_lost);
+    int since;
+    int last;
+    bit [127:0] bitmap;
+    note($sformatf("adjacent losses at slots %0d and %0d, base slot %0d, row %0d", 7'(start + first_lost),
+                   7'(start + first_lost + 1), start[6:0], row));
+    since = edge_number;
+    last = first_lost + 9;
+    void'(open_row(row, start, 0));
+    for (int offset = 1; offset <= last; offset++)
+      void'(send_new(row, (offset == first_lost || offset == first_lost + 1 || offset == last) ? 1 : 0));
+    settle();
+    bitmap = sack_bits(start, start, start + last) & ~sack_bits(start, start + first_lost, start + first_lost + 1);
+    void'(send_ack(row, start, start, bitmap));
+    drain();
+    expect_descriptors("adjacent losses", row, start + first_lost, since, 1);
+    expect_descriptors("adjacent losses", row, start + first_lost + 1, since, 1);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+  endtask
+
+  // a full window whose base packet is selectively acknowledged along with a later one on its path
+  task automatic case_full_window_base_sack(int row, bit [23:0] start);
+    int since;
+    note($sformatf("full window with the base acknowledged, base slot %0d, row %0d", start[6:0], row));
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, 127, 0));
+    settle();
+    since = edge_number;
+    void'(send_ack(row, start, start, sack_bits(start, start, start) | sack_bits(start, start + 10, start + 10)));
+    drain();
+    expect_descriptors("full window base", row, start + 1, since, 1);
+    expect_descriptors("full window base", row, start + 2, since, 1);
+    expect_descriptors("full window base", row, start + 3, since, 0);
+    void'(send_ack(row, start + 128, start + 128, '0));
+    drain();
+  endtask
+
+  // one acknowledgment repeated a few edges later, which must not declare its losses again
+  task automatic case_repeated_ack(int row, bit [23:0] start, int count, int first_lost, int second_lost,
+                                   int spacing);
+    int since;
+    int first_id;
+    int second_id;
+    bit [127:0] bitmap;
+    note($sformatf("acknowledgment repeated at spacing %0d, losses at slots %0d and %0d, row %0d", spacing,
+                   7'(start + first_lost), 7'(start + second_lost), row));
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, count - 1, 0));
+    settle();
+    since = edge_number;
+    bitmap = sack_bits(start, start, start + count - 1) & ~sack_bits(start, start + first_lost, start + first_lost) &
+             ~sack_bits(start, start + second_lost, start + second_lost);
+    first_id = send_ack(row, start, start, bitmap);
+    second_id = send_ack(row, start, start, bitmap, first_id, spacing);
+    settle();
+    expect_spacing("repeated acknowledgment", first_id, second_id, spacing);
+    drain();
+    expect_descriptors("repeated acknowledgment", row, start + first_lost, since, 1);
+    expect_descriptors("repeated acknowledgment", row, start + second_lost, since, 1);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+  endtask
+
+  // fifty losses of one connection while the descriptor output is held, so every queue entry fills
+  // No record of another connection is accepted while the queue is full.
+  task automatic case_full_descriptor_queue(int row);
+    int since;
+    bit [23:0] start;
+    note($sformatf("descriptor queue filled by one connection, row %0d", row));
+    start = 24'(150000 + 300 * row);
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, 60, 0));
+    settle();
+    since = edge_number;
+    rtx_hold = 1;
+    rtx_release_id = -1;
+    void'(send_ack(row, start, start, sack_bits(start, start + 50, start + 60)));
+    wait_edges(120);
+    rtx_hold = 0;
+    drain();
+    for (int offset = 0; offset < 50; offset++) expect_descriptors("full queue", row, start + offset, since, 1);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+  endtask
+
+  // a new packet and the acknowledgment that covers it, accepted at one edge
+  // The older packets use the path whose low tag bit differs, so a stale low bit moves the maximum onto them.
+  task automatic case_tag_forward(int row, bit [6:0] slot, bit [2:0] path);
+    int since;
+    int send_id;
+    int ack_id;
+    bit [23:0] target;
+    bit [23:0] start;
+    bit [2:0] older;
+    note($sformatf("tag of path %0d at slot %0d forwarded to an acknowledgment of the same edge, row %0d", path, slot,
+                   row));
+    older = path ^ 3'd1;
+    target = {17'(20 + row), slot};
+    start = target - 20;
+    void'(open_row(row, start, older));
+    void'(send_burst(row, 19, older));
+    settle();
+    since = edge_number;
+    send_id = send_new(row, path, -1);
+    ack_id = send_ack(row, start, start, sack_bits(start, target, target), -1);
+    settle();
+    expect_spacing("tag forward", send_id, ack_id, 0);
+    drain();
+    for (int offset = 0; offset < 20; offset++) expect_descriptors("tag forward", row, start + offset, since, 0);
+    void'(send_ack(row, target + 1, target + 1, '0));
+    drain();
+  endtask
+
+  // the last response stays on reg_rdata and reg_err between accesses, and a register reset clears it
+  task automatic case_response_held_between_accesses();
+    bit [31:0] value;
+    note("response held between accesses, then cleared by a register reset");
+    read_register(ADDRESS_WINDOW_LIMIT, value);
+    repeat (6) begin
+      @(posedge reg_clk);
+      #(reg_period / 10.0);
+      if (reg_ack !== 1'b0 || reg_rdata !== value || reg_err !== 1'b0)
+        fail($sformatf("idle response changed: reg_ack %b reg_rdata 0x%08h reg_err %b, last read 0x%08h",
+                       reg_ack, reg_rdata, reg_err, value));
+    end
+    check_register(16'h0040);
+    repeat (4) begin
+      @(posedge reg_clk);
+      #(reg_period / 10.0);
+      if (reg_rdata !== 32'h0 || reg_err !== 1'b1)
+        fail($sformatf("idle response after an unmapped read: reg_rdata 0x%08h reg_err %b", reg_rdata, reg_err));
+    end
+    read_register(ADDRESS_WINDOW_LIMIT, value);
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    pulse_reg_reset(4 * reg_period);
+    register_abort = 0;
+    repeat (6) begin
+      @(posedge reg_clk);
+      #(reg_period / 10.0);
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_err !== 1'b0)
+        fail($sformatf("response after a register reset: reg_ack %b reg_rdata 0x%08h reg_err %b",
+                       reg_ack, reg_rdata, reg_err));
+    end
+  endtask
+
+  // accesses raised in each of the first four reg_clk cycles after a register reset ends
+  task automatic case_access_after_register_reset();
+    for (int delay = 0; delay < 4; delay++) begin
+      note($sformatf("register reset, then a read raised %0d reg_clk cycles after it ends", delay));
+      @(posedge reg_clk);
+      #(reg_period * 0.3);
+      pulse_reg_reset(4 * reg_period);
+      repeat (delay) @(posedge reg_clk);
+      check_register(loss_distance_address(delay % PATHS));
+    end
+  endtask
+
+  // a read cut by a register reset whose request stays high afterwards gets no response until it falls
+  task automatic case_request_held_across_register_reset();
+    int rises;
+    note("register reset during a read whose request stays high after it");
+    @(posedge reg_clk);
+    #(reg_period / 10.0);
+    register_busy = 1;
+    register_rises = 0;
+    reg_we = 0;
+    reg_addr = loss_distance_address(0);
+    reg_req = 1;
+    #(reg_period / 5.0);
+    pulse_reg_reset(4 * reg_period);
+    repeat (12) @(posedge reg_clk);
+    rises = register_rises;
+    reg_req = 0;
+    register_busy = 0;
+    if (rises != 0) fail($sformatf("reg_ack rose %0d times for a request held high across the register reset", rises));
+    repeat (2) @(posedge reg_clk);
+    check_register(loss_distance_address(0));
+  endtask
+
+  // a new packet that overflows the window and an acknowledgment of the same connection at one edge
+  task automatic case_overflow_with_ack(int row);
+    int since;
+    int send_id;
+    int ack_id;
+    bit [23:0] start;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    note($sformatf("overflow and acknowledgment at one edge, row %0d", row));
+    start = 24'(60000 + 500 * row);
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, 127, 0));
+    settle();
+    read_register(counter_address(ACK_DROPPED), dropped_before);
+    since = edge_number;
+    send_id = send_new(row, 0, -1);
+    ack_id = send_ack(row, start + 10, start + 10, sack_bits(start + 10, start + 20, start + 40), -1);
+    settle();
+    expect_spacing("overflow with acknowledgment", send_id, ack_id, 0);
+    read_register(counter_address(ACK_DROPPED), dropped_after);
+    if (dropped_after - dropped_before != 1)
+      fail($sformatf("overflow with acknowledgment: ACK_DROPPED rose by %0d, expected 1",
+                     dropped_after - dropped_before));
+    drain();
+    if (updates_seen(row, since) != 0) fail("overflow with acknowledgment: the closed connection produced an update");
+    void'(open_row(row, start + 1000, 1));
+    void'(send_burst(row, 3, 1));
+    void'(send_ack(row, start + 1004, start + 1004, '0));
+    drain();
+  endtask
+
+  // eight retransmission marks fill their table while acknowledgments of other rows take every issue slot
+  task automatic case_pending_mark_entries(int row, int first_busy_row);
+    int since;
+    int send_id;
+    bit [23:0] start;
+    note($sformatf("eight pending retransmission marks, row %0d", row));
+    start = 24'hA5A500;
+    for (int index = 0; index < 4; index++) begin
+      void'(open_row(first_busy_row + index, 24'(30000 + 1000 * index), 0));
+      void'(send_burst(first_busy_row + index, 10, path_of(index)));
+    end
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, 40, 0));
+    settle();
+    since = edge_number;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      int busy_row;
+      busy_row = first_busy_row + cycle % 4;
+      void'(push_ack(ack_word(connection(busy_row), model.base[busy_row], model.base[busy_row], '0), -1));
+    end
+    for (int index = 0; index < 8; index++) void'(retransmit(row, start + 4 + 24'(index), 0, -1));
+    settle();
+
+    // the full table must drain through idle issue slots, with no acknowledgment of its row
+    send_id = send_new(first_busy_row, 0, -1);
+    wait_accepted(send_id, 100);
+    void'(send_ack(row, start + 4, start + 4, sack_bits(start + 4, start + 12, start + 40)));
+    drain();
+    for (int index = 0; index < 8; index++)
+      expect_descriptors("pending marks", row, start + 4 + 24'(index), since, 0);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    for (int index = 0; index < 4; index++)
+      void'(send_ack(first_busy_row + index, planned_next[first_busy_row + index],
+                     planned_next[first_busy_row + index], '0));
+    drain();
+  endtask
+
+  // every connection opened and moved twice, acknowledged in rising and then in falling row order
+  // Each row then sees the base moves of other rows between its own records and its acknowledgment.
+  task automatic case_every_row();
+    int since;
+    note("every connection opened and its base moved twice");
+    since = edge_number;
+    for (int row = 0; row < ROWS; row++) begin
+      void'(open_row(row, 24'(4099 * row + 77), path_of(row)));
+      void'(send_burst(row, 2, path_of(row + 1)));
+    end
+    for (int row = 0; row < ROWS; row++) void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    for (int row = ROWS - 1; row >= 0; row--) void'(send_new(row, path_of(row + 2)));
+    for (int row = ROWS - 1; row >= 0; row--) void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    for (int row = 0; row < ROWS; row++)
+      if (updates_seen(row, since) != 2) fail($sformatf("every row: row %0d gave %0d window updates, expected 2", row,
+                                                        updates_seen(row, since)));
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1840,6 +2110,18 @@ module tx_scoreboard_tb;
       case_full_window_pair(30 + spacing, spacing, 1);
     end
     case_full_window_pair(35, 1, 0);
+    note("phase: loss vectors that end in neighbouring slots");
+    case_adjacent_losses(36, 24'h02A07F, 111);
+    case_adjacent_losses(37, 24'h031000, 40);
+    case_adjacent_losses(40, 24'h06207F, 115);
+    note("phase: full windows with the base acknowledged");
+    case_full_window_base_sack(38, 24'h044022);
+    case_full_window_base_sack(39, 24'h05507A);
+    note("phase: acknowledgments repeated at spacings 1 and 2");
+    case_repeated_ack(41, 24'h0A0050, 40, 12, 20, 1);
+    case_repeated_ack(42, 24'h0B006E, 127, 110, 118, 1);
+    case_repeated_ack(43, 24'h0C0050, 40, 12, 20, 2);
+    case_repeated_ack(44, 24'h0D006E, 127, 110, 118, 2);
   endtask
 
   task automatic run_reorder();
@@ -1853,6 +2135,11 @@ module tx_scoreboard_tb;
     note("phase: lost retransmission and stale descriptor");
     case_lost_retransmission(12);
     case_stale_descriptor(13);
+    note("phase: path tags forwarded to an acknowledgment of the same edge");
+    case_tag_forward(14, 51, 1);
+    case_tag_forward(15, 51, 2);
+    case_tag_forward(16, 100, 1);
+    case_tag_forward(17, 100, 2);
     note("phase: random SACK patterns, loss distances 1, 2, 3, 5, 8, 0, 16 and 100");
     write_register(loss_distance_address(0), 1);
     write_register(loss_distance_address(1), 2);
@@ -1869,6 +2156,7 @@ module tx_scoreboard_tb;
     case_random_sack_patterns(40, 3, 150, 1);
     note("phase: full window, overflow and the five-edge rule");
     case_full_window(1);
+    case_overflow_with_ack(2);
     for (int spacing = 3; spacing <= 6; spacing++) case_five_edge_rule(1 + spacing, spacing, 0);
     write_register(ADDRESS_WINDOW_LIMIT, 100);
     for (int spacing = 4; spacing <= 5; spacing++) case_five_edge_rule(6 + spacing, spacing, 1);
@@ -1886,6 +2174,10 @@ module tx_scoreboard_tb;
     case_stalled_outputs(0, 64, 0);
     note("phase: window updates held, two base moves per connection");
     case_stalled_outputs(64, 32, 1);
+    note("phase: every connection");
+    case_every_row();
+    note("phase: one connection fills the descriptor queue");
+    case_full_descriptor_queue(3);
   endtask
 
   task automatic run_registers();
@@ -1912,6 +2204,8 @@ module tx_scoreboard_tb;
     write_register(ADDRESS_SLICE, 0);
     write_register(ADDRESS_WINDOW_LIMIT, 128);
     set_loss_distances(8);
+
+    case_response_held_between_accesses();
 
     note("phase: unmapped and unaligned addresses");
     unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h000C, 16'h0010, 16'h001C, 16'h0022, 16'h0040, 16'h00FC,
@@ -2145,6 +2439,9 @@ module tx_scoreboard_tb;
     end
     if (send_ready_low + ack_ready_low != low_before) fail("the core stalled while the register port was reset");
     stop_engine();
+    note("phase: accesses right after a register reset");
+    case_access_after_register_reset();
+    case_request_held_across_register_reset();
   endtask
 
   task automatic run_both_resets();
@@ -2274,6 +2571,8 @@ module tx_scoreboard_tb;
     case_session_wrap(40);
     note("phase: full pending tables");
     case_pending_tables_full(50, 70);
+    note("phase: eight pending retransmission marks");
+    case_pending_mark_entries(80, 90);
   endtask
 
   // watchdog, clocks and the run
