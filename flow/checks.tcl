@@ -105,3 +105,68 @@ proc check_constraints {} {
   }
   puts "constraints: no unconstrained endpoint but the reset synchronizers' first flops"
 }
+
+# Write the worst slack, total negative slack and failing endpoints of each corner and side
+proc report_stage_timing {name} {
+  set file [open $::build/reports/${name}_timing.rpt w]
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set worst {}
+      set tns 0.0
+      set failing 0
+      foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+      foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set line [format "%s %-5s worst %8.1f ps  tns %10.1f ps  failing %5d" $check $corner $worst $tns $failing]
+      puts $file $line
+      puts "$name timing: $line"
+    }
+  }
+  close $file
+}
+
+# Fail on a gap in any row
+# Every site of a row must lie under a cell, so that the wells and implants run through.
+proc check_rows_filled {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [$box xMin]
+    set cells [expr {[dict exists $spans [$box yMin]] ? [dict get $spans [$box yMin]] : {}}]
+    foreach span [lsort -integer -index 0 $cells] {
+      lassign $span x0 x1
+      if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} {
+        continue
+      }
+      if {$x0 > $x} {
+        lappend gaps "[$row getName] at [expr {double($x) / [$block getDbUnitsPerMicron]}] um"
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$box xMax]} {
+      lappend gaps "[$row getName] at its east end"
+    }
+  }
+  if {[llength $gaps] > 0} {
+    error "fill: [llength $gaps] gaps in the rows, first: [lindex $gaps 0]"
+  }
+  puts "fill: [llength [$block getRows]] rows filled end to end"
+}

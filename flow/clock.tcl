@@ -5,88 +5,118 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set x0 [expr {double([$core xMin]) / $units}]
+set core_width [expr {double([$core dx]) / $units}]
+set middle [expr {double([$core yMin] + [$core yMax]) / 2 / $units}]
 
-# Follow a clock pin up through buffers to the net that the tree grew from
-proc tree_root {net} {
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $net
+# Add a clock buffer at a point, driven by a net, and return its output net
+# The buffer is centred on the point, and the legalizer later moves it to the nearest free sites.
+proc add_clock_buffer {name master_name x y input} {
+  set master [$::db findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  set width [expr {double([$master getWidth]) / $::units}]
+  $inst setLocation [expr {round(($x - $width / 2) * $::units)}] [expr {round($y * $::units)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
 }
 
-# Take the macros' clock pins off their net
-# The tree builder would give the macros a tree of their own, clocked well before the flops, so
-# they join the register tree once it stands.
-set macro_clocks {}
+# Build the core_clk trunk along the centre line
+# The port sits at the middle of the west edge. A feed buffer beside it drives the trunk to the
+# middle of the die, and from there a tree of equal arms splits it along the centre line, so
+# that every tap lies the same wire length and buffer count from the port.
+set source [$block findNet core_clk]
+set feed [add_clock_buffer clock_trunk_feed $trunk_feed_cell [expr {$x0 + 1.0}] $middle $source]
+set level [list [list $feed [expr {$x0 + $core_width / 2}]]]
+set arm [expr {$core_width / 4}]
+set split 0
+set trunk_nets [list $source]
+for {set depth 0} {$depth < $trunk_levels} {incr depth} {
+  set next {}
+  foreach node $level {
+    lassign $node net x
+    set centre [add_clock_buffer clock_trunk_split$split $trunk_cell $x $middle $net]
+    lappend trunk_nets $net
+    incr split
+    foreach side {-1 1} {
+      lappend next [list $centre [expr {$x + $side * $arm}]]
+    }
+  }
+  set level $next
+  set arm [expr {$arm / 2}]
+}
+set taps {}
+foreach node $level {
+  lassign $node net x
+  set tap [add_clock_buffer clock_trunk_tap[llength $taps] $trunk_cell $x $middle $net]
+  lappend trunk_nets $net
+  lappend taps [list $tap [expr {$x - 2 * $arm}] [expr {$x + 2 * $arm}]]
+}
+puts "clock: trunk of [expr {1 + $split + [llength $taps]}] buffers, [llength $taps] taps on the centre line"
+
+# Move every core_clk sink to the tap of its strip
+# Each tap serves the strip of the die around it, from the south edge to the north edge. The
+# clock gates are sinks here, and their registers stay behind them.
+set moved 0
+foreach iterm [$source getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+  foreach tap $taps {
+    lassign $tap net west east
+    if {$x < $east || $tap eq [lindex $taps end]} {
+      break
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  incr moved
+}
+puts "clock: $moved core_clk sinks on [llength $taps] taps"
+
+# Legalize the trunk and keep it as built
+detailed_placement
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
-      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
-    }
+  if {[string match clock_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [$inst getName]
   }
 }
 
-# Build the tree from BUFx12 down, bounding the skew
-# Without -max_skew the builder spends skew on timing.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -sink_clustering_enable
+# Give the trunk nets wide, widely spaced wires
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
-# Hang each macro clock pin on the leaf of its nearest ungated flop
-set flops {}
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    set box [$inst getBBox]
-    lappend flops [list [$clock_net getName] [[tree_root $clock_net] getName] [$box xMin] [$box yMin]]
-  }
-}
-foreach entry $macro_clocks {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  set distance {}
-  foreach flop $flops {
-    lassign $flop leaf flop_root flop_x flop_y
-    if {$flop_root ne $root} {
-      continue
-    }
-    set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance eq "" || $span < $distance} {
-      set best $leaf
-      set distance $span
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no flop on the tree of $root near [[$iterm getInst] getName]"
-  }
-  $iterm connect [$block findNet $best]
-}
-puts "clock: [llength $macro_clocks] macro clock pins on register leaves"
+# Build the trees below the taps and on reg_clk
+# The builder keeps the trunk, which it may not touch, and balances every branch below it, the
+# gated ones included, against the whole clock. The macros' clock pins stay on core_clk: this
+# builder gives them leaves of the register tree, balanced with the flops, where a tree of their
+# own would clock them early.
+clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_cells {*}$tree_options
 
 # Time against the built tree
 # The constraints are read again so that the port delays count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+detailed_placement
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 connect_supplies
 check_supplies
+estimate_parasitics -placement
+report_stage_timing clock
 save_stage 5_clock

@@ -4,33 +4,19 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
 
 # Time the routed design on the sign-off parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+foreach {corner name} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
 }
+read_constraints
+report_stage_timing eco_start
 
-# Apply the edits, keeping every unchanged cell where it stands
-set block [ord::get_db_block]
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-remove_fillers
-global_route -start_incremental
-source $::env(ECO_EDITS)
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-
-# Reroute what the edits touched
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt
-fill_rows
-connect_supplies
+# Apply the edits and route what they touched
+eco_round [list source $::env(ECO_EDITS)] $build/reports/eco_drc.rpt
+check_antennas -report_file $build/reports/eco_antenna.rpt
+check_placement
+check_rows_filled
 check_supplies
 save_stage 7_eco

@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_BUILD   := build/flow
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
@@ -9,9 +9,11 @@ TECH_LEF     ?= $(TECH_DIR)/lef/asap7_tech_1x_201209.lef
 PIN_ORDER    := flow/pin_order.cfg
 
 # Files every stage reads
+# PNR_HOOKS may name a file of the tool's own options, kept with the tools.
+PNR_HOOKS ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(PIN_ORDER) flow/pin_order.tcl \
-               flow/scan.tcl $(TECH_LEF) $(TECH_DIR)/setRC.tcl $(TECH_DIR)/openRoad/make_tracks.tcl \
-               $(wildcard $(dir $(SDC_FUNC))*.sdc)
+               flow/scan.tcl flow/eco_round.tcl $(TECH_LEF) $(TECH_DIR)/setRC.tcl $(TECH_DIR)/openRoad/make_tracks.tcl \
+               $(wildcard $(dir $(SDC_FUNC))*.sdc) $(PNR_HOOKS)
 
 export DESIGN      := tx_scoreboard
 export FLOW_DIR    := flow
@@ -20,11 +22,13 @@ export THREADS     := $(FLOW_THREADS)
 export TECH_DIR
 export TECH_LEF
 export PIN_ORDER
+export PNR_HOOKS
 export SDC_FILE     = $(SDC_FUNC)
 export NETLIST      = $(SYNTH_NETLIST)
 
-.PHONY: flow-floorplan flow-pdn flow-global-place flow-place flow-clock flow-route flow-eco flow-timing ci-flow \
-        check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: flow-floorplan flow-pdn flow-global-place flow-place flow-clock flow-route flow-eco flow-final flow-timing \
+        stack-check layout-figures layout-pictures \
+        ci-flow check-floorplan check-floorplan-bad flow-clean FORCE
 
 flow-floorplan:    $(FLOW_BUILD)/1_floorplan.odb
 flow-pdn:          $(FLOW_BUILD)/2_pdn.odb
@@ -46,9 +50,9 @@ define flow_run
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: $(1)"
 	@start=$$(date +%s); status=0; \
-	$(2) $(PNR) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || status=$$?; \
-	tail -n 25 $(FLOW_LOGS)/$(1).log; \
-	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, log $(FLOW_LOGS)/$(1).log"; \
+	$(2) $(PNR) -exit flow/$(1).tcl > $(FLOW_LOGS)/$(or $(3),$(1)).log 2>&1 || status=$$?; \
+	tail -n 25 $(FLOW_LOGS)/$(or $(3),$(1)).log; \
+	echo "flow: $(or $(3),$(1)) took $$(( $$(date +%s) - start )) s, log $(FLOW_LOGS)/$(or $(3),$(1)).log"; \
 	exit $$status
 endef
 
@@ -88,11 +92,61 @@ $(FLOW_BUILD)/5_clock.odb: $(FLOW_STAMPS)/clock.sha
 $(FLOW_BUILD)/6_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_run,route,STAGE_INPUT=$(FLOW_BUILD)/5_clock.odb)
 
-# Run one ECO round on the routed design: ECO_EDITS names the edit script, ECO_SPEF_DIR the
-# sign-off parasitics (slow.spef, fast.spef)
-flow-eco: $(FLOW_BUILD)/6_route.odb
-	@test -n "$(ECO_EDITS)" -a -n "$(ECO_SPEF_DIR)" || { echo "flow: give ECO_EDITS and ECO_SPEF_DIR"; exit 1; }
+# ECO on the routed design
+# ECO_EDITS names a script of edits (flow/eco_repair.tcl repairs timing), and the final stage
+# then starts from its result. The round times the design on the parasitics in ECO_SPEF_DIR
+# (SS.spef, FF.spef), by default those of the last sign-off run.
+ECO_EDITS ?=
+ECO_SPEF_DIR ?= $(BUILD)/signoff/tx_scoreboard/parasitics
+FINAL_INPUT := $(if $(ECO_EDITS),$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb)
+
+$(FLOW_STAMPS)/eco.sha: FORCE | $(FLOW_BUILD)/6_route.odb
+	@test -n "$(ECO_EDITS)" || { echo "flow: give ECO_EDITS, the script of edits"; exit 1; }
+	$(call flow_stamp,flow/eco.tcl $(ECO_EDITS) $(FLOW_COMMON) $(FLOW_BUILD)/6_route.odb \
+	  $(wildcard $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call flow_run,eco,STAGE_INPUT=$(FLOW_BUILD)/6_route.odb ECO_EDITS=$(ECO_EDITS) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+flow-eco: $(FLOW_BUILD)/7_eco.odb
+
+# Final database, its timing in each mode, and the GDS
+flow-final: $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final_func_timing.rpt $(FLOW_REPORTS)/final_shift_timing.rpt
+
+$(FLOW_STAMPS)/final.sha: FORCE | $(FINAL_INPUT)
+	$(call flow_stamp,flow/final.tcl $(FLOW_COMMON) $(FINAL_INPUT))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.sha
+	$(call flow_run,final,STAGE_INPUT=$(FINAL_INPUT))
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+
+$(FLOW_STAMPS)/timing_%.sha: FORCE | $(FLOW_BUILD)/final.odb
+	$(call flow_stamp,flow/timing.tcl $(FLOW_COMMON) $(wildcard constraints/$*/*.sdc) $(FLOW_BUILD)/final.odb \
+	  $(FLOW_BUILD)/final.spef)
+
+$(FLOW_REPORTS)/final_%_timing.rpt: $(FLOW_STAMPS)/timing_%.sha
+	$(call flow_run,timing,STAGE_INPUT=$(FLOW_BUILD)/final.odb MODE=$* SDC_FILE=constraints/$*/tx_scoreboard.sdc,timing_$*)
+
+# Stream the GDS with the kit's cell layouts
+# The register file has no layout in the kit and stays a black box of its own name.
+GDS_TECH  := $(TECH_DIR)/KLayout/asap7.lyt
+GDS_LEFS  := $(TECH_LEF) $(foreach vt,R L SL,$(TECH_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(TECH_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(TECH_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeregfile_.*
+
+$(FLOW_STAMPS)/gds.sha: FORCE | $(FLOW_BUILD)/final.odb
+	$(call flow_stamp,flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.sha
+	@echo "flow: gds"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd tech=$(GDS_TECH) -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" \
+	  -rd empty='$(GDS_EMPTY)' -rd design=$(FLOW_BUILD)/final.def -rd out=$@ > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; }; \
+	tail -n 5 $(FLOW_LOGS)/gds.log; \
+	echo "flow: gds took $$(( $$(date +%s) - start )) s, log $(FLOW_LOGS)/gds.log"
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
@@ -141,4 +195,80 @@ ci-flow: $(FLOW_BUILD)/3_global_place.def $(FLOW_BUILD)/1_floorplan.def
 	$(call floor_bad_cases,$(FLOW_BUILD)/3_global_place.def)
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.spef $(FLOW_BUILD)/*.gds \
+	  $(FLOW_BUILD)/cases $(FLOW_BUILD)/pictures $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_REPORTS)
+
+# Run a check on the final views, keep its report, and see each bad case fail it
+# A case file names the check that must refuse it in a line "# Refused by: NAME". Cases ending
+# in .sed are applied to the final DEF, cases ending in .txt to the final GDS.
+define final_check
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_BUILD)/cases
+	$(2) > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	@grep -v '^\[' $@.new | tail -n 30; mv $@.new $@
+	@test -n "$(3)" || { echo "$(1): no bad cases"; exit 1; }
+	@for case in $(3); do \
+	  name=$$(basename $$case | sed 's/\.[a-z]*$$//'); \
+	  expect=$$(sed -n 's/^# Refused by: *//p' $$case); \
+	  test -n "$$expect" || { echo "$$name: names no check"; exit 1; }; \
+	  design=$(FLOW_BUILD)/final.def; gds=$(FLOW_BUILD)/final.gds; \
+	  case $$case in \
+	    *.sed) design=$(FLOW_BUILD)/cases/$$name.def; sed -f $$case $(FLOW_BUILD)/final.def > $$design; \
+	           if cmp -s $$design $(FLOW_BUILD)/final.def; then echo "$$name: the case changes nothing"; exit 1; fi ;; \
+	    *.txt) gds=$(FLOW_BUILD)/cases/$$name.gds; python3 scripts/apply_gds_case.py $$case $(FLOW_BUILD)/final.gds $$gds ;; \
+	    *) echo "$$name: unknown kind of case"; exit 1 ;; \
+	  esac; \
+	  if (export CASE_DEF=$$design CASE_GDS=$$gds; $(2)) > $(FLOW_LOGS)/$$name.log 2>&1; then \
+	    echo "$$name: $(1) passed a bad case"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expect:" $(FLOW_LOGS)/$$name.log || { echo "$$name: the $$expect check did not fail"; exit 1; }; \
+	  echo "$$name: refused as it must be"; \
+	done
+endef
+
+# Hold the final database and GDS to the seven-metal stack, and measure the grid's track share
+STACK_CASES := $(wildcard tests/cases/stack_*)
+STACK_CHECK = python3 scripts/check_stack.py --def $${CASE_DEF:-$(FLOW_BUILD)/final.def} \
+  --gds $${CASE_GDS:-$(FLOW_BUILD)/final.gds} --lef $(TECH_LEF) --kit-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+  --kit-lyt $(KIT)/KLayout/asap7.lyt
+
+$(FLOW_STAMPS)/stack_check.sha: FORCE | $(FLOW_BUILD)/final.gds
+	$(call flow_stamp,scripts/check_stack.py scripts/apply_gds_case.py $(STACK_CASES) $(TECH_LEF) \
+	  $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds)
+
+$(FLOW_REPORTS)/stack_check.rpt: $(FLOW_STAMPS)/stack_check.sha
+	$(call final_check,stack check,$(STACK_CHECK),$(STACK_CASES))
+
+stack-check: $(FLOW_REPORTS)/stack_check.rpt
+
+# Utilization, threshold-voltage mix and clock arrivals of the routed design, at each corner
+FIGURE_CASES := $(wildcard tests/cases/figures_*)
+SLVT_LIMIT := 25
+FIGURES = TECH_DIR=$(TECH_DIR) TECH_LEF=$(TECH_LEF) FINAL_DEF=$${CASE_DEF:-$(FLOW_BUILD)/final.def} \
+  FINAL_SPEF=$(FLOW_BUILD)/final.spef SDC_FILE=$(SDC_FUNC) FLOORPLAN_REPORT=$(FLOW_REPORTS)/floorplan.rpt \
+  SLVT_LIMIT=$(SLVT_LIMIT) CORNER=$(1) $(PNR) -threads $(FLOW_THREADS) -exit scripts/layout_figures.tcl
+
+$(FLOW_STAMPS)/figures.sha: FORCE | $(FLOW_BUILD)/final.odb
+	$(call flow_stamp,scripts/layout_figures.tcl $(FIGURE_CASES) $(FLOW_COMMON) $(FLOW_BUILD)/final.def \
+	  $(FLOW_BUILD)/final.spef $(FLOW_REPORTS)/floorplan.rpt)
+
+$(FLOW_REPORTS)/figures_slow.rpt: $(FLOW_STAMPS)/figures.sha
+	$(call final_check,layout figures,$(call FIGURES,slow),$(FIGURE_CASES))
+
+$(FLOW_REPORTS)/figures_fast.rpt: $(FLOW_STAMPS)/figures.sha
+	@mkdir -p $(FLOW_REPORTS)
+	$(call FIGURES,fast) > $@.new 2>&1 || { cat $@.new; rm $@.new; exit 1; }
+	@grep -v '^\[' $@.new | tail -n 20; mv $@.new $@
+
+layout-figures: $(FLOW_REPORTS)/figures_slow.rpt $(FLOW_REPORTS)/figures_fast.rpt
+
+# Pictures of the placement, the clock nets and the routed block
+$(FLOW_STAMPS)/pictures.sha: FORCE | $(FLOW_BUILD)/final.odb
+	$(call flow_stamp,scripts/layout_pictures.tcl $(FLOW_BUILD)/final.def)
+
+$(FLOW_BUILD)/pictures/layout.png: $(FLOW_STAMPS)/pictures.sha
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) TECH_LEF=$(TECH_LEF) FINAL_DEF=$(FLOW_BUILD)/final.def \
+	  PICTURE_DIR=$(FLOW_BUILD)/pictures openroad -no_init -no_splash -exit scripts/layout_pictures.tcl \
+	  > $(FLOW_LOGS)/pictures.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/pictures.log; exit 1; }
+	@grep '^pictures:' $(FLOW_LOGS)/pictures.log
+
+layout-pictures: $(FLOW_BUILD)/pictures/layout.png

@@ -11,8 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Define the core grid
 # The M7 straps carry the block's supply pins, so their pitch comes from the pin order file.
-# Each rail takes a sixth of the M7 tracks and a twelfth of the M5 and M6 tracks, and each
-# VSS strap lies half a pitch from its VDD strap.
+# Each VSS strap lies half a pitch from its VDD strap.
 lassign [read_strap_order $::env(PIN_ORDER)] top_layer top_width top_pitch top_offset
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -31,7 +30,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers [list M6 $top_layer] -cut_pitch $via_cut_pitch_m6_m7
 
 # Join the macros' M4 supply pins through M5 straps of their own
-# Two pairs of straps sit in the middle of each macro, about two microns inside either edge. A
+# Three pairs of straps sit in the middle of each macro, about two microns inside either edge. A
 # strap at a pin edge, inside or out, puts via pads on M4 beside the signal pins and shorts their
 # way out, so the grid's halo on the pin side keeps the core straps back too. R0 macros have their
 # pins on the west side and MY macros on the east.

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 # Lift the channel caps
 # The legalizer treats a capped area as blocked and would empty the channels, so the caps serve
@@ -13,11 +14,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Buffer the ports, and give scan_en a tree of its own
+# Every port that switches needs a cell of its own at the pin, which repair keeps. The constant
+# scan_en gets the root of its tree instead, and each clock the root of its own.
+buffer_ports -inputs -outputs
+build_enable_tree $enable_tree_cell $enable_tree_fanout
+
 # Repair slew, load and fanout
-# -case_ports lets scan_en, held at 0 by case analysis in the functional mode, get its own
-# buffer tree here like any other high-fanout net.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # Repair setup at the slow corner, then legalize
 repair_timing -setup

@@ -237,3 +237,97 @@ proc stitch_scan_chains {} {
     error "scan stitch: the domains take $index scan ports, not $::scan_chains"
   }
 }
+
+# Split loads {iterm x y} into groups of at most a count, halving the longer side each time
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# Give scan_en its own buffer tree
+# Both modes hold scan_en constant, so repair leaves its net alone, and the tree is built here
+# level by level: each group of nearby loads gets a buffer at its centre, until the port drives
+# few enough.
+proc build_enable_tree {cell fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set source [[find_port scan_en] getNet]
+
+  # Take out the buffers and inverters that placement put on the net
+  set repeaters {}
+  set pins {}
+  set pending [list [list $source 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $kind]} {
+        lappend repeaters $inst
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $kind]}]]
+      } elseif {$inverted} {
+        error "scan enable: [$inst getName] gets the enable inverted"
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  foreach inst $repeaters {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set removed [llength $repeaters]
+
+  # Group the loads by place, a level at a time
+  set loads {}
+  foreach iterm [$source getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  puts "scan enable: $removed buffers of placement taken out, [llength $loads] loads"
+  set level 0
+  set count 0
+  while {[llength $loads] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $fanout] {
+      set name "scan_en_tree_${level}_$index"
+      set net [odb::dbNet_create $block ${name}_net]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $source
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set loads $next
+    incr count $index
+    incr level
+  }
+  puts "scan enable: $count buffers in $level levels"
+}

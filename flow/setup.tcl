@@ -39,18 +39,6 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Fill the rows with fillers and decaps of every flavour
-# A gap takes the implant of the cells beside it, so each flavour needs its own fillers.
-proc fill_rows {} {
-  set fillers {}
-  foreach flavor {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$flavor
-    }
-  }
-  filler_placement $fillers
-}
-
 # Read timing views by corner
 # The kit ships the SIMPLE_RVT_FF view twice under one library name, so the later file is left out.
 define_corners slow fast
@@ -110,3 +98,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Free the delay cells for hold repair
 # One of them gives the delay of three buffers, which saves a third of the hold cells.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Take the tool's own options, kept with the tools
+# The hook file named by PNR_HOOKS may set tree_options, which the tree builder takes as they are.
+set tree_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
