@@ -6,7 +6,8 @@ if {[llength $argv] != 2} {
 }
 lassign $argv kit derived
 
-set removed {M8 M9 V7 V8}
+# V9 and the pad layer go with M9, the only layer that reaches them
+set removed {M8 M9 V7 V8 V9 Pad}
 set routing {M1 M2 M3 M4 M5 M6 M7}
 set failures {}
 
@@ -204,15 +205,14 @@ foreach file {make_tracks.tcl setRC.tcl asap7.lyt asap7.lyp} {
     }
 }
 
-# Extraction rules: the kit's sections without levels 8 and 9, Pad renumbered from 10 to 8
+# Extraction rules: the kit's sections without levels 8, 9 and 10 (M8, M9 and the pad layer)
 set kit_rules [read_lines $kit/rcx_patterns.rules]
 set derived_rules [read_lines $derived/rcx_patterns.rules]
 set expected {}
 foreach section [rcx_sections $kit_rules] {
     lassign $section header body
     set numbers [regexp -all -inline {\d+} $header]
-    if {8 in $numbers || 9 in $numbers} continue
-    regsub -all {\m10\M} $header 8 header
+    if {8 in $numbers || 9 in $numbers || 10 in $numbers} continue
     lappend expected [list $header $body]
 }
 set found [rcx_sections $derived_rules]
@@ -226,9 +226,9 @@ if {$found ne $expected} {
         incr index
     }
 } else {
-    puts "  rcx: [llength $found] sections match the kit's without levels 8 and 9"
+    puts "  rcx: [llength $found] sections match the kit's without levels 8, 9 and 10"
 }
-if {[lsearch -regexp $derived_rules {^LayerCount 8$}] < 0} { fail "rcx: LayerCount is not 8" }
+if {[lsearch -regexp $derived_rules {^LayerCount 7$}] < 0} { fail "rcx: LayerCount is not 7" }
 set head_kit [lrange $kit_rules 0 [lsearch -regexp $kit_rules {^Metal\s}]-1]
 set head_derived [lrange $derived_rules 0 [lsearch -regexp $derived_rules {^Metal\s}]-1]
 if {[lsearch -inline -all -not -regexp $head_kit {^LayerCount}] ne [lsearch -inline -all -not -regexp $head_derived {^LayerCount}]} {

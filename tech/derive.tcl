@@ -7,7 +7,9 @@ if {[llength $argv] != 2} {
 lassign $argv kit out
 
 # Layers dropped from the stack
-set removed {M8 M9 V7 V8}
+# V9 and the pad layer are reached only through M9, so they go with it: a cut layer left without a via
+# stops the router's rule check (DRT-0233).
+set removed {M8 M9 V7 V8 V9 Pad}
 
 proc read_lines {path} {
     set channel [open $path r]
@@ -85,8 +87,8 @@ write_lines $out/setRC.tcl $resistance
 puts "tech: setRC: [llength [lsearch -all -regexp $resistance {set_layer_rc}]] layer and via values kept"
 
 # Extraction rules
-# OpenRCX indexes its rules by routing level, so the sections of M8 and M9 go, and every level above them moves
-# down with the LEF's order (Pad from 10 to 8). The layer count follows.
+# OpenRCX indexes its rules by routing level, so the sections of M8, M9 and the pad layer go, and any level
+# above them would move down with the LEF's order. The layer count follows.
 set levels {}
 foreach line [read_lines $kit/lef/asap7_tech_1x_201209.lef] {
     if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set current $layer }
