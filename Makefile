@@ -33,7 +33,7 @@ include model/model.mk
 -include flow/flow.mk
 
 # Test command of CI
-# The function checks need only the sources. The flow runs through global placement with its gates, the
+# The function checks need only the sources, coverage included since the RTL freeze. The flow runs through global placement with its gates, the
 # placed netlist is proved equal to the RTL, and the early sign-off judges the placed DEF.
 SIGNOFF_CONFIG := signoff/tx_scoreboard.toml
 SIGNOFF_CORES ?= 8
@@ -41,7 +41,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: test test-function test-early
 
 test-function: $(TECH_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 test-early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
@@ -49,3 +49,14 @@ test-early: $(FLOW_BUILD)/3_global_place.def
 test: test-function tech-check ci-flow
 	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/3_global_place.v
 	$(MAKE) test-early
+
+# Sign-off of the block from a clean checkout
+# The layout is rebuilt to GDS, the project's own scripts judge what the sign-off command does not measure,
+# and the command then judges everything else in both modes and at both corners.
+.PHONY: signoff own-checks
+
+own-checks: flow-final
+	$(MAKE) stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

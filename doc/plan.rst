@@ -292,9 +292,11 @@ the others. The pipeline forwards every such bit that it uses.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` enters at the middle of the west edge. A trunk runs east along the die's centre line, and the tree is
-balanced for the port registers, the macros and the loop registers. The macros' clock pins hang on the register tree
-rather than on a tree of their own. ``reg_clk`` drives a small tree at the west end. Clock gates with a test enable sit
+``core_clk`` enters at the middle of the west edge. A trunk runs east along the die's centre line, with a split at mid
+die and taps at a quarter and three quarters of the width, and the tree is built from the root with the trunk held, so
+that it is balanced for the port registers, the macros and the loop registers. Its wires are on M5, and the trunk nets
+have double width and spacing. The macros' clock pins are plain sinks of the register tree rather than a tree of their
+own, which puts them within 10 ps of the registers' mean arrival. ``reg_clk`` drives a small tree at the west end. Clock gates with a test enable sit
 behind the wrapper ``clock_gate``, on pipeline stages gated by their valid bit, the queue entries, the per-connection
 flops and the register bank, and ``scan_en`` forces them open. Synchronizers sit behind ``sync_cell``, and each reset
 passes its own ``reset_sync``.
@@ -323,12 +325,41 @@ order file gives each bit's position and the pitch of the M7 supply straps.
 The grid has M1 and M2 rails, M5 and M7 straps running north and south and M6 straps running east and west. The
 block's supply pins are the M7 straps at the north and south edges.
 
+The first grid, a sixth of the M7 tracks for each rail, dropped 3.12% on VDD at ``u_tag0_lo``, because sign-off adds
+the 2 mW of each macro to the 4.45 mW that the macro's own timing view gives, so each macro draws 6.45 mW. Wider M5 straps
+over the macros brought it to 2.86%, and a closer M7 pitch of 2.56 um to 1.94% (12.2 mV) on VDD and 1.48% on VSS. The
+grid now takes these shares of the tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+     - share of tracks
+   * - M5
+     - north and south
+     - 124
+     - 19.6%
+   * - M6
+     - east and west
+     - 37
+     - 15.9%
+   * - M7
+     - north and south
+     - 95
+     - 54.2%
+
+About a tenth of the M7 tracks carry signals, and routing stays clean. These figures come from the layout run recorded
+as the first full pass.
+
 Technology
 ----------
 
 The seven-metal technology is derived at build time from the installed kit by removing M8, M9, V7 and V8, and every
 via and via rule that names them, from the technology LEF, the routing layers, the extraction rules and the layer map.
-Nothing else changes. Signals route on M2 to M7.
+V9 and the pad layer, which only M9 reaches, go with them, since a cut layer left without any via stops the router's
+rule check. Nothing else changes, so the kit's rules for M1 to M7 still apply. Signals route on M2 to M7.
 
 Trial synthesis and the number of paths
 ---------------------------------------

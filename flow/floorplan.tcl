@@ -45,6 +45,9 @@ set a $die_aspect
 set m $core_margin
 set height [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) * (1 + $a) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
 set rows [expr {round(($height - 2 * $m) / $row_height)}]
+if {[info exists frozen_rows]} {
+  set rows $frozen_rows
+}
 set die_height [expr {$rows * $row_height + 2 * $m}]
 set die_width [expr {$a * $die_height}]
 set core_width [expr {floor(($die_width - 2 * $m) / $site_width + 1e-6) * $site_width}]

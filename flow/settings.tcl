@@ -4,6 +4,8 @@
 set core_utilization 0.52
 set die_aspect 2.0
 set core_margin 1.08
+# The outline is frozen with the RTL at 370 rows, 204.120 x 102.060 um; the utilization then follows the netlist.
+set frozen_rows 370
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
