@@ -153,7 +153,11 @@ acknowledgment in flight and one more. No loss vector or window update is ever d
 ``rtx_ready`` or ``wupd_ready`` turns into a held ``ack_ready`` after a few cycles. ``ack_ready`` also falls for a cycle
 when a pending table is full and needs an issue slot (see Pipeline), and while ``ENABLE`` is 0. ``send_ready`` falls
 while a pending table has no room for another entry and while ``ENABLE`` is 0. None of these occurs in the sustained
-workload of one send record and one acknowledgment per cycle with both outputs ready.
+workload of one send record and one acknowledgment per cycle with both outputs ready, with one exception that is still
+open. The scanner buffer has eight entries and the credit needs seven of them free, and a loss vector of several
+packets holds one entry while its descriptors leave. When two such vectors meet, ``ack_ready`` falls for a cycle even
+with ``rtx_ready`` high. The bench's run of back-to-back acknowledgments on one connection shows it with seeds 9, 19 and
+40 (a throughput of 0.999), though not with the seed of its listed run.
 
 Latency
 ~~~~~~~
@@ -339,7 +343,7 @@ grid now takes these shares of the tracks:
      - share of tracks
    * - M5
      - north and south
-     - 124
+     - 142
      - 19.6%
    * - M6
      - east and west
@@ -347,11 +351,11 @@ grid now takes these shares of the tracks:
      - 15.9%
    * - M7
      - north and south
-     - 95
+     - 157
      - 54.2%
 
-About a tenth of the M7 tracks carry signals, and routing stays clean. These figures come from the layout run recorded
-as the first full pass.
+About a tenth of the M7 tracks carry signals, and routing stays clean. These figures come from the stack check on the
+routed design of the first full pass.
 
 Technology
 ----------
@@ -461,6 +465,16 @@ Cells by unit at ``PATHS`` = 4:
 The scanner is twice the first estimate, since each of its eight buffer entries holds a loss vector with its tags.
 The aligner holds the per-path priority encoders and the checks of pending retransmission marks. The figures come
 from the synthesis run of the trial and are estimates of the placed design.
+
+RTL freeze and the outline
+--------------------------
+
+The RTL is frozen. After the scan swap the standard cells take 7,957.1 um2 and the nine macros 2,528.1 um2, so 52%
+starting utilization asks for a core of 20,164 um2. A core of 2:1 with 1.08 um between core and die gives 370 rows of
+0.27 um, a core height of 99.90 um and a core width of 201.96 um on the site grid, and a die of 204.120 by 102.060 um
+(die_area_um2 20,832.5). The starting utilization is then 51.97%. The floorplan holds the outline at these 370 rows
+from now on, and it never grows. An RTL change after the freeze needs a reason from a report, a review or a failing
+test.
 
 Budgets
 -------

@@ -37,3 +37,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - not run
      - 7,957 at the floorplan, 53.5% utilization placed
      - ``placement.rst``
+   * - first full pass
+     - ``0eb0e0c``
+     - GDS and the whole sign-off
+     - +63.0 (SS, ``func``)
+     - 0
+     - +6.4 at FF, +30.3 at SS
+     - 18 gcell edges over the reduced capacity, none over the real one
+     - 0
+     - 8,760, 56.4% utilization
+     - ``full_pass.rst``

@@ -1,0 +1,22 @@
+name,figure,value
+tx_scoreboard,bench_ack_per_cycle,1
+tx_scoreboard,bench_ack_to_rtx_cycles,8
+tx_scoreboard,bench_cycles,4618
+tx_scoreboard,bench_same_conn_ack_per_cycle,1
+tx_scoreboard,bench_same_conn_send_per_cycle,1
+tx_scoreboard,bench_send_per_cycle,1
+tx_scoreboard,bench_workload_end_ns,4446.9
+tx_scoreboard,bench_workload_start_ns,696.9
+tx_scoreboard,cell_area_um2,8760.26
+tx_scoreboard,core_area_um2,20175.8
+tx_scoreboard,die_area_um2,20832.5
+tx_scoreboard,excepted_endpoints,348
+tx_scoreboard,exceptions,12
+tx_scoreboard,hold_slack_ns,0.006414
+tx_scoreboard,max_delays_ns,1.25
+tx_scoreboard,period_ns,1.25
+tx_scoreboard,power_mw,66.2521
+tx_scoreboard,setup_slack_ns,0.062977
+tx_scoreboard,synth_cells,47730
+tx_scoreboard,timed_endpoints,50812
+tx_scoreboard,wire_length_um,460430
