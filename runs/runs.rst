@@ -26,7 +26,7 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - not run
      - not run
      - 7,957 at ``PATHS`` 4, 9,369 at 8
-     - ``trial_synthesis.rst``
+     - Trial synthesis and the number of paths
    * - first placement at ``PATHS`` 4
      - ``d606773``
      - detailed placement
@@ -36,7 +36,7 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - not run
      - not run
      - 7,957 at the floorplan, 53.5% utilization placed
-     - ``placement.rst``
+     - First placement at four paths
    * - first full pass
      - ``0eb0e0c``
      - GDS and the whole sign-off
@@ -46,4 +46,4 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 18 gcell edges over the reduced capacity, none over the real one
      - 0
      - 8,760, 56.4% utilization
-     - ``full_pass.rst``
+     - First full pass to GDS and sign-off
