@@ -32,6 +32,7 @@ include tb/sweep.mk
 include scripts/scan.mk
 include model/model.mk
 -include flow/flow.mk
+include scripts/handoff.mk
 
 # Test command of CI
 # The function checks need only the sources, coverage included since the RTL freeze. The flow runs through global placement with its gates, the
@@ -53,13 +54,20 @@ test: test-function tech-check ci-flow
 
 # Sign-off of the block from a clean checkout
 # The layout is rebuilt to GDS, the project's own scripts judge what the sign-off command does not measure,
-# and the command then judges everything else in both modes and at both corners.
+# the hand-off views are written again for the command to compare with the committed ones, and the command
+# then judges everything else in both modes and at both corners.
 .PHONY: signoff own-checks
 
 own-checks: flow-final
-	$(MAKE) stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state
+	$(MAKE) stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state handoff
 
 SIGNOFF_FLAGS ?=
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Hand-off views for integration, from the layout in HANDOFF_LAYOUT (build/flow unless given)
+.PHONY: handoff
+
+handoff: handoff-views handoff-checks
+	@echo "handoff: views in $(HANDOFF_DIR), from $(HANDOFF_LAYOUT)"

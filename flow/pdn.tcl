@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Define the core grid
 # The M7 straps carry the block's supply pins, so their pitch comes from the pin order file.
-# Each VSS strap lies half a pitch from its VDD strap.
+# The first strap of each pair is VSS, and its VDD strap lies half a pitch east of it.
 lassign [read_strap_order $::env(PIN_ORDER)] top_layer top_width top_pitch top_offset
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins

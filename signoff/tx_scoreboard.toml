@@ -120,5 +120,22 @@ build = "make tech"
 command = "make tech-check"
 says = "LEF: 2 statements of removed layers remain"
 
+# Hand-off views, committed under handoff/ and written again by make handoff
+[[rebuilt]]
+committed = "handoff/tx_scoreboard.lef"
+built = "build/handoff/tx_scoreboard.lef"
+
+[[rebuilt]]
+committed = "handoff/tx_scoreboard_*.lib"
+built = "build/handoff/tx_scoreboard_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tx_scoreboard_*.sdc"
+built = "build/handoff/tx_scoreboard_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tx_scoreboard_scan.txt"
+built = "build/handoff/tx_scoreboard_scan.txt"
+
 [power]
 workload = "test=workload"
