@@ -2,57 +2,130 @@ Integration notes
 =================
 
 This page is for you if you place ``tx_scoreboard`` in the NIC. The block is flat, with nine register-file macros
-along its north edge and every port on its south and west edges.
+along its north edge and every port on its south and west edges. The figures below come from the final layout
+(RTL of commit ``c052a19``, flow of ``5dd86bc``) as sign-off and ``make handoff`` judged it, and the run records in
+``runs/`` name each run.
+
+Views
+-----
+
+``make handoff`` writes every view from the routed layout into ``build/handoff``, and sign-off compares the committed
+text views in ``handoff/`` with the ones just written. The run record Hand-off views of the final layout gives the
+checks of each view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed
+   * - abstract with the M7 supply pins
+     - ``tx_scoreboard.lef``
+     - yes
+   * - timing models of the functional mode at SS, TT and FF
+     - ``tx_scoreboard_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - yes
+   * - constraints of each mode for timing the block in place
+     - ``tx_scoreboard_func.sdc``, ``tx_scoreboard_shift.sdc``
+     - yes
+   * - scan description
+     - ``tx_scoreboard_scan.txt``
+     - yes
+   * - gate netlist with the scan chains
+     - ``tx_scoreboard.v``
+     - no
+   * - parasitics of each corner
+     - ``spef/SS.spef``, ``TT.spef``, ``FF.spef``
+     - no
+   * - pin order file with the ``straps`` line
+     - ``pin_order.cfg``
+     - no, a copy of ``flow/pin_order.cfg``
+   * - GDS, the macros as empty cells
+     - ``tx_scoreboard.gds``
+     - no
+
+The kit has no layout for the register files, so the GDS holds each macro as an empty cell named
+``fakeregfile_128x64``. You must replace that cell with the memory's own layout before the NIC's GDS is merged, and
+run DRC and LVS on the merged result. The derived extraction rules hold one model, so the three SPEF files are equal.
+
+The timing models carry the clock tree's insertion delay in their arcs and take the clock at the clock port. Their
+setup and hold checks include the block's 5% on-chip variation, but their delay arcs do not, so your derates must
+apply to the instance. Each model lies within 0.85 ps of the block's own timing at every compared port. The models
+leave out the bounds on the register port's crossings and reset inputs, so they are tighter than the block there. No
+model is written for scan shift, so time shift mode flat with ``tx_scoreboard_shift.sdc`` and the netlist and SPEF.
 
 Placement and pins
 ------------------
 
-The outline is a 2:1 rectangle with its long edge south, sized from the netlist for 52% starting utilization. The
-floorplan stage prints the die size, and ``flow/pin_order.cfg`` gives the order and layer of every pin. The south edge
-carries, from west to east, send, retransmit and window update, where the transmit scheduler abuts, and then
-acknowledge, where the receive pipeline abuts. Signal pins on the south edge are on M5, those on the west edge on M4.
-The west edge carries the clocks and resets at its midpoint, then scan and the register port below them.
+The outline is 204.120 x 102.060 um, a 2:1 rectangle with its long edge south, and it never grows. ``flow/pin_order.cfg``
+gives the order, layer and place of every pin. The south edge carries, from west to east, send, retransmit and window
+update, where the transmit scheduler abuts, and then acknowledge, where the receive pipeline abuts. Signal pins on the
+south edge are on M5 and those on the west edge on M4. The west edge carries the clocks and resets at its midpoint,
+then scan and the register port below them. Nothing in the block lies above M7.
 
-The supply pins are the ends of the M7 straps at the north and south edges. Their width, their pitch and the offset of
-the first VDD strap are the ``straps`` line of the pin order file. Your grid must land on them from M7, because the block
-uses no layer above M7.
+Supply
+------
+
+The supply pins are the ends of the M7 straps at the north and south edges, 0.544 um wide at a pitch of 2.56 um from
+one strap of a net to the next. The first strap is VSS, 1.28 um from the core's west edge (2.36 um from the die's), and
+each VDD strap lies half a pitch east of it, 79 VSS and 78 VDD straps in all. The ``straps`` line of the pin order file
+gives these numbers. Your grid must land on these straps from M7 at the north and south edges, because the block has
+no pin on M8 or M9. Every strap end must be fed, because sign-off computed the block's drop with each pin as a
+source.
+
+On the workload the block draws 48.2 mW at SS, of which the nine macros draw 40.0 mW (4.45 mW each, their timing
+view's power, which is above the 2 mW a macro that the specification takes). Static drop at SS is 1.36% (8.57 mV) on
+VDD, worst at ``u_state/u_tag0_lo``, and 1.04% on VSS, worst at ``u_state/u_base_lo``, against the 2% limit. Your own
+grid's drop comes on top. The macro figure is an estimate, because the macros have only a typical view.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (800 MHz) and ``reg_clk`` (100 MHz) are asynchronous to each other, and both must run while a reset is
 asserted. Each reset is asynchronous at its pin and must stay low for its minimum length (the plan, section Resets):
-four cycles of ``core_clk`` for ``core_rst_n`` and four cycles of ``reg_clk`` for ``reg_rst_n``. In scan shift both
-clocks run at 10 ns with ``scan_en`` at 1. Chains 0 to 14 are on ``core_clk``, chain 15 on ``reg_clk``, and every chain
-inverts an odd or even number of times as the scan shift report gives.
+four cycles of ``core_clk`` for ``core_rst_n`` and four cycles of ``reg_clk`` for ``reg_rst_n``. Software must lower
+``reg_req`` after a register reset before it starts an access again.
+
+The clock tree's mean insertion at the port registers of ``core_clk`` is 297 ps at SS and 179 ps at FF, and every port
+register lies within 10.8 ps of that mean. The port budgets count from the mean, and ``-reference_pin`` in the
+integration constraints names the port register nearest it. Your tree must deliver ``core_clk`` to the block's clock
+pin so that this arrival lines up with the neighbours' port registers, within the budgets below.
+
+Scan
+----
+
+Hold ``scan_en`` at 1 and run both clocks at 10 ns to shift. There are 16 chains: chains 0 to 14 on ``core_clk`` with
+798 or 799 flops each and chain 15 on ``reg_clk`` with 89, 12,061 flops in all. Every scan flop has an inverted output,
+so a chain returns its input complemented when its count of inversions is odd. The scan description gives each
+chain's domain, ports, length and inversions, and a scan shift simulation of the final netlist agrees with it.
+``scan_en`` also forces every clock gate open, so it must be held at 0 in functional use.
 
 Timing at the ports
 -------------------
 
-Every budget counts from the mean clock arrival at the block's registers. The send and acknowledge ports take 500 ps
-and 600 ps outside the block, the retransmit and window-update ports 500 ps and 560 ps, each in both directions of the
-handshake. The register port has 5 ns each way on ``reg_clk``. Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as
-4 fF, since the neighbours abut.
+The send and acknowledge ports take 500 ps and 600 ps outside the block, the retransmit and window-update ports
+500 ps and 560 ps, each in both directions of the handshake. The register port has 5 ns each way on ``reg_clk``.
+Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF, since the neighbours abut.
 
-On the final layout the port registers of ``core_clk`` lie within 10.8 ps of their mean arrival (297 ps at SS, 179 ps
-at FF). The hold slack at FF is +16.7 ps at the send port, +20.7 ps at the acknowledge port and +24 ps at the ready
-inputs of the retransmit and window-update ports, and +7.7 ps at the register port's write data. Flat timing at the
-NIC's top level is expected to take a few picoseconds of these margins.
+.. list-table::
+   :header-rows: 1
 
-Supply
-------
+   * - port
+     - hold slack at FF
+   * - send (``send_valid``, ``send_data``)
+     - +16.7 ps
+   * - acknowledge (``ack_valid``, ``ack_data``)
+     - +20.7 ps
+   * - ``rtx_ready``
+     - +24.6 ps
+   * - ``wupd_ready``
+     - +24.0 ps
+   * - register port write data (``reg_wdata``)
+     - +7.7 ps
 
-The M7 straps are 0.544 um wide at a pitch of 2.56 um from one strap of a net to the next. In the layout the first
-strap, 1.28 um from the core's west edge (2.36 um from the die's), is VSS, and each VDD strap lies half a pitch east of
-it. The pin order file's comment names the first strap VDD, which is wrong and is still to be corrected. On the workload the block draws about
-48.2 mW at SS, of which the nine register-file macros draw 40 mW at their timing view's power. That figure is an
-estimate, since the macros have only a typical view.
-
-Open items
-----------
-
-The abstract, timing models and other hand-off views are not built yet, so the block must be placed from its DEF and
-timed flat until they are.
+These slacks hold after the 8 ps hold uncertainty, for a neighbour whose output changes no earlier than the mean
+clock arrival (the budgets' minimum input delay of 0). Flat timing at the NIC's top level is expected to take a few
+picoseconds of them.
 
 Obligations of the neighbours
 -----------------------------
@@ -66,5 +139,15 @@ The transmit scheduler must:
 * recover a lost retransmission with its own timer, since the block declares a packet lost at most once a session.
 
 The receive pipeline must keep every cumulative PSN within 128 below the base it last caused, and must pass no
-acknowledgment of a connection's earlier session once the open record of its new session has been sent. Software must lower
-``reg_req`` after a register reset before it starts an access again.
+acknowledgment of a connection's earlier session once the open record of its new session has been sent.
+
+A vector of n losses can join the scanner without stalling ``ack_ready`` while its backlog is 8 - n or less (the plan,
+section Credits). Beyond that envelope ``ack_ready`` falls for a cycle, which the receive pipeline must accept.
+
+Open items
+----------
+
+* No top was built on the abstract and the models, so they were read back only by the project's own checks.
+* The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
+* The hold margin at FF is thin at the register port (+7.7 ps).
+* The models have no derate on their delay arcs, so your constraints must apply it.

@@ -77,3 +77,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 56.8% utilization at the end
      - Worst paths of the final layout, Final layout and sign-off
+   * - hand-off views of the final layout
+     - ``2b2bc84``
+     - abstract, models, constraints, scan description
+     - model within 0.85 of the block
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - unchanged
+     - Hand-off views of the final layout
