@@ -3,8 +3,8 @@ Integration notes
 
 This page is for you if you place ``tx_scoreboard`` in the NIC. The block is flat, with nine register-file macros
 along its north edge and every port on its south and west edges. The figures below come from the final layout
-(RTL of commit ``c052a19``, flow of ``5dd86bc``) as sign-off and ``make handoff`` judged it, and the run records in
-``runs/`` name each run.
+(RTL of commit ``c052a19``, flow of ``5dd86bc``) as the release run of release 1.0 (commit ``fc7282f``) and
+``make handoff`` judged it, and the run records in ``runs/`` name each run.
 
 Views
 -----

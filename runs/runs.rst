@@ -87,3 +87,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - not judged
      - unchanged
      - Hand-off views of the final layout
+   * - release 1.0, fresh clone
+     - ``fc7282f``
+     - GDS, hand-off views and the whole sign-off with the release bars
+     - +108.9 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +29.6 at SS
+     - none over the real capacity
+     - 0
+     - 56.8% utilization at the end
+     - Release 1.0
