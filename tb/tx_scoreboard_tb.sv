@@ -1153,6 +1153,46 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
+  // PSN start + 30 lost on path 0 and SACKed while its descriptor waits, then SACKed again after its resend on path 1
+  task automatic case_late_original_before_resend(int row);
+    int since;
+    bit [23:0] start;
+    bit [127:0] all_path_0;
+    note($sformatf("late original before the resend, row %0d", row));
+    since = edge_number;
+    start = 4000;
+    void'(open_row(row, start, 0));
+    void'(send_burst(row, 4, 1));
+    void'(send_burst(row, 36, 0));
+    settle();
+
+    // hold the descriptor of start + 30 on offer while its late original is SACKed
+    rtx_hold = 1;
+    rtx_release_id = -1;
+    void'(send_ack(row, start + 1, start + 1, sack_bits(start + 1, start + 5, start + 29) |
+                                              sack_bits(start + 1, start + 31, start + 40)));
+    wait_offer(1);
+    all_path_0 = sack_bits(start + 1, start + 5, start + 40);
+    void'(send_ack(row, start + 1, start + 1, all_path_0));
+    settle();
+    if (rtx_valid !== 1'b1) fail("late original before the resend: the descriptor left the offer");
+    rtx_hold = 0;
+    drain();
+    expect_descriptors("late original before the resend", row, start + 30, since, 1);
+
+    // Resend on path 1 and let the mark issue alone, so that only the stored lost bit keeps the repeated
+    // SACK of start + 30 away from path 1, whose packets start + 1 to start + 4 lie far below it.
+    void'(retransmit(row, start + 30, 1));
+    settle();
+    void'(send_ack(row, start + 1, start + 1, all_path_0));
+    drain();
+    for (int offset = 1; offset <= 4; offset++)
+      expect_descriptors("late original before the resend", row, start + offset, since, 0);
+    expect_descriptors("late original before the resend", row, start + 30, since, 1);
+    void'(send_ack(row, start + 41, start + 41, '0));
+    drain();
+  endtask
+
   // Review case 3, a reopen while an old window update is stalled on offer and taken in the next cycle
   task automatic case_reopen_stalled_update(int row);
     word_t offered;
@@ -2244,9 +2284,10 @@ module tx_scoreboard_tb;
   endtask
 
   task automatic run_reorder();
-    note("phase: the six cases of the second review");
+    note("phase: the cases of the second review, and a late original before its resend");
     case_timer_retransmission_mark(1);
     case_late_original_after_loss(2);
+    case_late_original_before_resend(18);
     case_reopen_stalled_update(3);
     case_two_reopens_queued_update(4, 5, 6);
     case_window_limit_lowered(7);
