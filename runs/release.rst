@@ -96,3 +96,19 @@ Not judged
 The equivalence check notes that 20 of its 37,615 compare points, the bits of the scanner's backlog count, rest on
 20,000 random cycles rather than a proof. The deck judged 47 of the die's 231 windows, and DRC and LVS took the macros
 as black boxes. Frozen and levels had nothing to judge, and ASAP7 has no antenna rules.
+
+After the release
+-----------------
+
+A directed case was added to the bench's ``reorder`` run after the release. It SACKs a lost packet's late original
+while its descriptor is held on offer, and again after the resend on a slower path has issued its mark on its own, so
+only the stored lost bit keeps the slot out of that path's maximum. ``signoff run --only bench`` passed 16 of 16 with
+it, with ``bench_cycles`` still 4618. With the patch of the planted fault of a maximum from a lost slot applied, the
+``reorder`` run failed in the new case::
+
+    BENCH FAIL reorder at 549000 ps, edge 440: descriptor: unexpected descriptor conn 18 psn 4001 path 1 session 1
+    BENCH FAIL reorder at 568000 ps, edge 455: late original before the resend: 1 descriptors for conn row 18 psn 4001, expected 0
+
+The case draws more random numbers before the run's random phase, so that phase now takes another draw (6,282 cycles
+in place of 5,890). Coverage and mutants were judged by CI's test command on the commit with the case, and the whole
+sign-off was not run again.
