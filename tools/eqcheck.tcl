@@ -31,6 +31,9 @@ lappend libraries $nldm/fakeregfile_128x64.lib
 # Reference from the RTL, without the scan outputs
 puts "eqcheck: writing the reference"
 set words [list ref --top tx_scoreboard --remove-port scan_out -o $inputs/ref.v --findings $inputs/ref.found]
+if {[info exists env(RTL_DEFINES)]} {
+    foreach define $env(RTL_DEFINES) { lappend words -D $define }
+}
 foreach library $libraries { lappend words --lib $library }
 exec $gatesyn {*}$words {*}$sources >@ stdout 2>@ stderr
 

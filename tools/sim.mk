@@ -1,6 +1,6 @@
 # Bench runs in Verilator and Poppy
 
-SIM_DIR := build/bench
+SIM_DIR := $(BUILD)/bench
 SIM_JOBS := 4
 SIM_PERIOD_NS := 1.25
 SIM_SECONDS := 40
@@ -8,15 +8,16 @@ SIM_START_SEED := 7
 SIM_TOP := tx_scoreboard_tb
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Sources and runs come from design.json once it exists
-sim_json = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
-ifneq ($(wildcard design.json),)
+# Sources, runs and defines come from the design description once it exists
+SIM_DESIGN ?= $(or $(DESIGN_JSON),design.json)
+sim_json = $(shell python3 -c 'import json; design = json.load(open("$(SIM_DESIGN)")); print($(1))')
+ifneq ($(wildcard $(SIM_DESIGN)),)
 SIM_RTL := $(call sim_json," ".join(design["files"]))
 SIM_BENCH := $(call sim_json," ".join(design["bench"]["files"]))
 SIM_RUNS := $(call sim_json," ".join(run.replace(" ", ",") for run in design["bench"]["plusargs"]))
-SIM_DEFINES := $(call sim_json,\
-	" ".join("+define+" + entry for entry in (lambda defines: [f"{name}={value}" for name, value in defines.items()]\
-	if isinstance(defines, dict) else list(defines))(design["bench"].get("defines") or {})))
+SIM_DEFINES := $(call sim_json," ".join("+define+" + entry for table in (design, design["bench"])\
+	for entry in (lambda defines: [f"{name}={value}" for name, value in defines.items()]\
+	if isinstance(defines, dict) else list(defines))(table.get("defines") or {})))
 else
 SIM_RTL := $(wildcard rtl/*.sv)
 SIM_BENCH := tb/scoreboard_model.sv tb/tx_scoreboard_tb.sv

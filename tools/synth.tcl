@@ -51,6 +51,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Defines of the design description, such as the path count of a derivative
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        read_rtl -define $define
+    }
+}
 read_rtl -top tx_scoreboard $sources
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -24,7 +24,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE $(TECH_STAMP)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files from $(DESIGN_JSON)"
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
+	RTL_DEFINES="$(RTL_DEFINES)" $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
 	  $(TECH_DIR) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/area.txt
 
@@ -49,7 +49,7 @@ $(EQCHECK_DIR)/inputs.sha: FORCE $(SYNTH_NETLIST)
 
 $(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs.sha
 	rm -f $@
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/eqcheck.tcl $(NETLIST) $(EQCHECK_DIR) $(TECH_DIR) $(SYNTH_DIR)/stages $(SYNTH_THREADS) $(RTL_FILES)
+	RTL_DEFINES="$(RTL_DEFINES)" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/eqcheck.tcl $(NETLIST) $(EQCHECK_DIR) $(TECH_DIR) $(SYNTH_DIR)/stages $(SYNTH_THREADS) $(RTL_FILES)
 	touch $@
 
 equivalence: $(EQCHECK_DIR)/pass
@@ -57,7 +57,7 @@ equivalence: $(EQCHECK_DIR)/pass
 # A changed gate must fail the proof with exit 1
 equivalence-case: $(SYNTH_NETLIST)
 	tclsh tools/netlist_case.tcl tests/cases/equivalence_and_to_or.txt $(SYNTH_NETLIST) $(SYNTH_DIR)/cases/and_to_or/tx_scoreboard.v
-	@status=0; GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/eqcheck.tcl $(SYNTH_DIR)/cases/and_to_or/tx_scoreboard.v $(SYNTH_DIR)/cases/and_to_or/eqcheck \
+	@status=0; RTL_DEFINES="$(RTL_DEFINES)" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/eqcheck.tcl $(SYNTH_DIR)/cases/and_to_or/tx_scoreboard.v $(SYNTH_DIR)/cases/and_to_or/eqcheck \
 	  $(TECH_DIR) $(SYNTH_DIR)/stages $(SYNTH_THREADS) $(RTL_FILES) || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "eqcheck: the changed netlist ended with $$status, not 1"; exit 1; }; \
 	  echo "eqcheck: the changed netlist fails as it must"
