@@ -5,9 +5,25 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build
-DESIGN_JSON ?= design.json
 SDC_FUNC := constraints/func/tx_scoreboard.sdc
+
+# Design to build
+# The released block has four paths per connection. VARIANT=8path builds the eight-path derivative from
+# the same RTL, with its own design description, sign-off configuration, pin order and build folder.
+VARIANT ?=
+ifeq ($(VARIANT),)
+BUILD := build
+DESIGN_JSON := design.json
+SIGNOFF_NAME := tx_scoreboard
+PIN_ORDER := flow/pin_order.cfg
+else
+BUILD := build/$(VARIANT)
+DESIGN_JSON := design_$(VARIANT).json
+SIGNOFF_NAME := tx_scoreboard_$(VARIANT)
+PIN_ORDER := flow/pin_order_$(VARIANT).cfg
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 SDC_SHIFT := constraints/shift/tx_scoreboard.sdc
 
 .PHONY: all tech tech-check tech-check-cases FORCE
@@ -22,8 +38,11 @@ define hash_stamp
 	  [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@
 endef
 
-# RTL file list of the design description
+# RTL files and defines of the design description
 design_files = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(1)]]] files]]' | tclsh)
+design_defines = $(shell echo 'package require json; set d [json::json2dict [read [open $(1)]]]; \
+  if {[dict exists $$d defines]} { dict for {k v} [dict get $$d defines] { puts -nonewline "$$k=$$v " } }' | tclsh)
+RTL_DEFINES = $(call design_defines,$(DESIGN_JSON))
 
 include tech/tech.mk
 include tools/tools.mk
@@ -37,7 +56,6 @@ include scripts/handoff.mk
 # Test command of CI
 # The function checks need only the sources, coverage included since the RTL freeze. The flow runs through global placement with its gates, the
 # placed netlist is proved equal to the RTL, and the early sign-off judges the placed DEF.
-SIGNOFF_CONFIG := signoff/tx_scoreboard.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function test-early
@@ -58,13 +76,21 @@ test: test-function tech-check ci-flow
 # then judges everything else in both modes and at both corners.
 .PHONY: signoff own-checks
 
+# The derivative has no hand-off views until its release.
+OWN_CHECKS := stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state \
+              $(if $(VARIANT),,handoff)
+
 own-checks: flow-final
-	$(MAKE) stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state handoff
+	$(MAKE) $(OWN_CHECKS)
 
 SIGNOFF_FLAGS ?=
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Eight-path derivative: any target in its own build folder, as make signoff-8path
+%-8path: FORCE
+	$(MAKE) VARIANT=8path $*
 
 # Hand-off views for integration, from the layout in HANDOFF_LAYOUT (build/flow unless given)
 .PHONY: handoff

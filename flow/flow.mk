@@ -1,19 +1,21 @@
 # Layout flow
 
-FLOW_BUILD   := build/flow
+FLOW_BUILD   := $(BUILD)/flow
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_LOGS    := $(FLOW_BUILD)/logs
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_THREADS := 8
 TECH_LEF     ?= $(TECH_DIR)/lef/asap7_tech_1x_201209.lef
-PIN_ORDER    := flow/pin_order.cfg
+PIN_ORDER    ?= flow/pin_order.cfg
+# The derivative's own outline and grid settings, read after flow/settings.tcl
+FLOW_VARIANT_SETTINGS := $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
 
 # Files every stage reads
 # PNR_HOOKS may name a file of the tool's own options, kept with the tools.
 PNR_HOOKS ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(PIN_ORDER) flow/pin_order.tcl \
                flow/scan.tcl flow/eco_round.tcl $(TECH_LEF) $(TECH_DIR)/setRC.tcl $(TECH_DIR)/openRoad/make_tracks.tcl \
-               $(wildcard $(dir $(SDC_FUNC))*.sdc) $(PNR_HOOKS)
+               $(wildcard $(dir $(SDC_FUNC))*.sdc) $(PNR_HOOKS) $(FLOW_VARIANT_SETTINGS)
 
 export DESIGN      := tx_scoreboard
 export FLOW_DIR    := flow
@@ -22,6 +24,7 @@ export THREADS     := $(FLOW_THREADS)
 export TECH_DIR
 export TECH_LEF
 export PIN_ORDER
+export FLOW_VARIANT_SETTINGS
 export PNR_HOOKS
 export SDC_FILE     = $(SDC_FUNC)
 export NETLIST      = $(SYNTH_NETLIST)
@@ -97,7 +100,7 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_STAMPS)/route.sha
 # then starts from its result. The round times the design on the parasitics in ECO_SPEF_DIR
 # (SS.spef, FF.spef), by default those of the last sign-off run.
 ECO_EDITS ?=
-ECO_SPEF_DIR ?= $(BUILD)/signoff/tx_scoreboard/parasitics
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 FINAL_INPUT := $(if $(ECO_EDITS),$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb)
 
 $(FLOW_STAMPS)/eco.sha: FORCE | $(FLOW_BUILD)/6_route.odb
@@ -269,13 +272,15 @@ layout-figures: $(FLOW_REPORTS)/figures_slow.rpt $(FLOW_REPORTS)/figures_fast.rp
 LAYOUT_DIR      ?= $(FLOW_BUILD)
 PICTURE_BUILD   := $(BUILD)/pictures
 PICTURE_THREADS := 4
-FIGURE_SPEF     ?= $(BUILD)/signoff/tx_scoreboard/parasitics/SS.spef
+FIGURE_SPEF     ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 LAYOUT_VIEWS = TECH_DIR=$(TECH_DIR) TECH_LEF=$(TECH_LEF) FLOW_DIR=flow FINAL_DEF=$(LAYOUT_DIR)/final.def \
   SDC_FILE=$(SDC_FUNC) CORNER=slow
 LAYOUT_READ := scripts/read_layout.tcl flow/settings.tcl $(wildcard $(dir $(SDC_FUNC))*.sdc)
 
 # Pictures committed under runs/, by the name that they take there
-RUN_PICTURES := placement:layout_placement congestion:layout_congestion grid:layout_grid routed:layout_routed
+PICTURE_PREFIX := layout$(if $(VARIANT),_$(VARIANT))
+RUN_PICTURES := placement:$(PICTURE_PREFIX)_placement congestion:$(PICTURE_PREFIX)_congestion grid:$(PICTURE_PREFIX)_grid \
+                routed:$(PICTURE_PREFIX)_routed
 
 $(PICTURE_BUILD)/stamps/pictures.sha: FORCE | $(LAYOUT_DIR)/final.def
 	$(call flow_stamp,scripts/layout_pictures.tcl $(LAYOUT_READ) $(LAYOUT_DIR)/final.def)

@@ -71,3 +71,8 @@ foreach flavor {L R SL} {
   }
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# Derivative's own settings, where the build names them
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+  source $::env(FLOW_VARIANT_SETTINGS)
+}

@@ -1,7 +1,12 @@
 // Transmit multipath scoreboard
 
+// Paths per connection: four in the released block, eight in the derivative
+`ifndef SCOREBOARD_PATHS
+`define SCOREBOARD_PATHS 4
+`endif
+
 module tx_scoreboard #(
-  parameter int PATHS = 4
+  parameter int PATHS = `SCOREBOARD_PATHS
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,

@@ -100,7 +100,7 @@ fails = "bench:run/test=same_conn"
 
 [[fault]]
 patch = "tests/faults/maximum_from_lost_slot.patch"
-fails = "bench:run/test=random,seed=1"
+fails = "bench:run/test=reorder"
 
 # The crossing check reads the final DEF, so the synthesized netlist is linked and written there. The
 # technology is derived again first, because a copy of the build may leave out the kit's large files.

@@ -2,10 +2,14 @@
 
 `timescale 1ns/1ps
 
+// Paths per connection, as the block is built
+`ifndef SCOREBOARD_PATHS
+`define SCOREBOARD_PATHS 4
+`endif
+
 package scoreboard_model_pkg;
 
-  // Paths per connection, as the block is built (the plan, Trial synthesis)
-  localparam int PATHS = 4;
+  localparam int PATHS = `SCOREBOARD_PATHS;
   localparam int ROWS = 128;
   localparam int SLOTS = 128;
   localparam int COUNTERS = 14;

@@ -3,7 +3,7 @@
 SWEEP_SEEDS ?= 100
 SWEEP_TESTS ?= same_conn workload
 SWEEP_JOBS ?= 4
-SWEEP_DIR ?= build/sweep
+SWEEP_DIR ?= $(BUILD)/sweep
 SWEEP_TIMEOUT ?= 300
 
 SWEEP_RESULTS = $(foreach test,$(SWEEP_TESTS),$(foreach seed,$(shell seq 1 $(SWEEP_SEEDS)),\

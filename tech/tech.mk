@@ -1,7 +1,8 @@
 # Seven-metal technology
 
 KIT ?= $(FLOW_HOME)/platforms/asap7
-TECH_OUT := $(BUILD)/tech
+# Both designs share one derived technology
+TECH_OUT := build/tech
 TECH_DIR := $(TECH_OUT)/platform
 TECH_LEF := $(TECH_DIR)/lef/asap7_tech_1x_201209.lef
 TECH_RCX := $(TECH_DIR)/rcx_patterns.rules
