@@ -61,3 +61,23 @@ equivalence-case: $(SYNTH_NETLIST)
 	  $(TECH_DIR) $(SYNTH_DIR)/stages $(SYNTH_THREADS) $(RTL_FILES) || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "eqcheck: the changed netlist ended with $$status, not 1"; exit 1; }; \
 	  echo "eqcheck: the changed netlist fails as it must"
+
+# Equivalence of the four-path netlist with the RTL of release 1.0
+# The released RTL is taken from its commit, so that a change made for the derivative is proved to
+# leave the four-path function as released. NETLIST picks the netlist, as for equivalence.
+RELEASE_COMMIT := fc7282f
+RELEASE_DIR := $(BUILD)/release
+
+.PHONY: equivalence-release
+
+equivalence-release: $(SYNTH_NETLIST)
+	@test -z "$(VARIANT)" || { echo "equivalence-release: the release is the four-path design"; exit 1; }
+	rm -rf $(RELEASE_DIR)/source $(RELEASE_DIR)/eqcheck
+	mkdir -p $(RELEASE_DIR)/source
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_DIR)/source
+	@files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+	  $(RELEASE_DIR)/source/design.json $(RELEASE_DIR)/source); \
+	echo "eqcheck: $(NETLIST) against the RTL of $(RELEASE_COMMIT)"; \
+	RTL_DEFINES= GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tclsh tools/eqcheck.tcl $(NETLIST) $(RELEASE_DIR)/eqcheck $(TECH_DIR) \
+	  $(SYNTH_DIR)/stages $(SYNTH_THREADS) $$files
+	@echo "eqcheck: $(NETLIST) is equal to the RTL of $(RELEASE_COMMIT)"
