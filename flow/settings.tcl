@@ -11,6 +11,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_master fakeregfile_128x64
 set macro_halo_pin_side 1.08
+set row_halo_pin_side 1.08
 set macro_halo_south 1.08
 set channel_density 70
 

@@ -149,7 +149,7 @@ report macros [expr {[llength $macros] == $macro_count && [llength $faults] == 0
 # Check the keep-outs: rows cut back from each pin edge and south side, and a density cap
 # in front of each pin edge for global placement (kept in the floorplan's database)
 set faults {}
-set halo_x [expr {round($macro_halo_pin_side * $units)}]
+set halo_x [expr {round($row_halo_pin_side * $units)}]
 set halo_y [expr {round($macro_halo_south * $units)}]
 foreach inst $macros {
   set box [$inst getBBox]
