@@ -144,21 +144,11 @@ proc between_tracks {x orient} {
   return [expr {$::m5_first + ($steps + 0.5) * $::m5_pitch - $pin}]
 }
 
-# Share the spare width among the channels, by their weights
-# One M5 pitch a macro is held back for lining the pins up. Without weights the channels are equal.
+# Share the spare width equally among the channels
+# One M5 pitch a macro is held back for lining the pins up.
 set channel_count [llength $pairs]
-if {![info exists channel_weights]} {
-  set channel_weights [lrepeat $channel_count 1.0]
-}
-if {[llength $channel_weights] != $channel_count} {
-  error "floorplan: [llength $channel_weights] channel weights for $channel_count channels"
-}
 set spare [expr {$core_width - [llength $macros] * ($macro_width + $m5_pitch)}]
-set weight_sum [tcl::mathop::+ {*}$channel_weights]
-set channel_widths [lmap weight $channel_weights {
-  expr {floor($spare * $weight / $weight_sum / $site_width) * $site_width}
-}]
-set channel [tcl::mathfunc::min {*}$channel_widths]
+set channel [expr {floor($spare / $channel_count / $site_width) * $site_width}]
 if {$channel < 5.0} {
   error "floorplan: channels of $channel um leave no room for the read registers"
 }
@@ -169,13 +159,13 @@ foreach layer {M1 M2 M3 M4} {
 }
 set x $m
 set channels {}
-foreach group $pairs width $channel_widths {
+foreach group $pairs {
   lassign $group west east
   set x [between_tracks [expr {$x + $back_gap}] MY]
   place_macro -macro_name [[dict get $by_unit $west] getName] -location [list $x $macro_y] -orientation MY -exact
   set x [expr {$x + $macro_width}]
   set channel_west $x
-  set x [between_tracks [expr {$x + $width}] R0]
+  set x [between_tracks [expr {$x + $channel}] R0]
   lappend channels [list $channel_west $x]
   if {$east ne ""} {
     place_macro -macro_name [[dict get $by_unit $east] getName] -location [list $x $macro_y] -orientation R0 -exact
@@ -185,7 +175,7 @@ foreach group $pairs width $channel_widths {
 foreach inst $macros {
   $inst setPlacementStatus LOCKED
 }
-puts "macros: [llength $macros] in the north row, channels [join [lmap width $channel_widths {format %.3f $width}] {, }] um"
+puts [format "macros: %d in the north row, channels %.3f um" [llength $macros] $channel]
 check_macros
 
 # Place the pins from the pin order file
@@ -249,6 +239,5 @@ puts $report [format "die_width_um %.3f\ndie_height_um %.3f\ndie_area_um2 %.1f" 
 puts $report [format "core_area_um2 %.1f\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\nutilization_pct %.2f" \
   [expr {$core_width * $core_height}] $cell_area $macro_area $utilization]
 puts $report [format "channel_um %.3f" $channel]
-puts $report "channel_widths_um [join [lmap width $channel_widths {format %.3f $width}]]"
 close $report
 save_stage 1_floorplan
