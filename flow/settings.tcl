@@ -9,6 +9,8 @@ set frozen_rows 370
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# Four paths give nine macros: two each of acked, lost and two tag planes, and one base.
+set macro_count 9
 set macro_master fakeregfile_128x64
 set macro_halo_pin_side 1.08
 set row_halo_pin_side 1.08

@@ -103,9 +103,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "INFO placed utilization %.2f%% with taps and repairs" [expr {100.0 * $placed_area / $core_area}]]
 
-# Check the macros: one row on the north edge, R0 or MY, on grid, apart
-# PATHS = 4 gives nine macros: two each of acked, lost and two tag planes, and one base.
-set macro_count 9
+# Check the macros: one row on the north edge, R0 or MY, on grid, apart, as many as the settings give
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

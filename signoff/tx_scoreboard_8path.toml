@@ -93,5 +93,25 @@ to = ["u_reg_rst_sync.meta", "u_reg_rst_core_sync.meta"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized into reg_clk, and into core_clk for the core side of the register crossing"
 
+# Planted faults, as for the released block, built at eight paths
+[[fault]]
+patch = "tests/faults/merge_loop_without_forwarding.patch"
+fails = "bench:run/test=same_conn"
+
+[[fault]]
+patch = "tests/faults/maximum_from_lost_slot.patch"
+fails = "bench:run/test=reorder"
+
+# The crossing check reads the final DEF, so the synthesized netlist is linked and written there. The
+# technology is derived again first, because a copy of the build may leave out the kit's large files.
+[[fault]]
+patch = "tests/faults/single_stage_synchronizer.patch"
+build = "make -B build/tech/derived.stamp && make VARIANT=8path synth && FAULT_BUILD=build/8path openroad -exit -no_init tests/faults/link_synthesis.tcl"
+fails = "crossings:synchroniser/u_reg.xreq"
+
+[[fault]]
+patch = "tests/faults/ack_input_budget_dropped.patch"
+fails = "sdc:input_delay/func"
+
 [power]
 workload = "test=workload"

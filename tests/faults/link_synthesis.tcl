@@ -3,8 +3,9 @@
 # A fault in a crossing needs no layout: the linked netlist, written where the configuration looks for the
 # final DEF, gives the check its cells and connections.
 set platform build/tech/platform
-set netlist build/synth/tx_scoreboard.v
-set output build/flow/final.def
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build"}]
+set netlist $build/synth/tx_scoreboard.v
+set output $build/flow/final.def
 
 # Read the layout views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
