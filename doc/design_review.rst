@@ -172,3 +172,96 @@ plan's Outputs, Credits, Sessions and Pipeline sections by a reader who had not 
      - minor
      - The plan says so, and that the credit keeps to the plain rule until the queue is back to 23 words.
      - ``backpressure``
+
+Review of the eight-path derivative
+-----------------------------------
+
+The derivative builds the same RTL with ``PATHS`` = 8 (design description ``design_8path.json``). The tags take
+three bit planes in six macros, the base row of 88 bits spans ``u_base_lo`` and ``u_base_hi``, and the block has
+twelve macros and eight loss distances. The change was worked through at eight paths against the plan's Pipeline,
+Loss, Credits and Floorplan sections, with the derivative's synthesized netlist (57,812 cells, 13,790 registers), its
+first placement, a first routed layout and the listed bench built with ``SCOREBOARD_PATHS=8``. Slacks are setup at SS
+with 5% OCV and 35 ps uncertainty. The RTL needs no change for any of the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The floorplan check holds every layout to nine macros. On the derivative's placed DEF it reports
+       ``FAIL macros: 12 macros, one north row, R0 or MY`` although all twelve stand legally in the north row, so the
+       derivative's ``ci-flow`` can never pass and the bad floorplan cases behind it are never judged.
+     - minor
+     - The check takes the macro count from the design: 5 + 2 x ``TAG_BITS``, and one more where the base row of
+       24 + 8 x ``PATHS`` bits exceeds 64, or the number of ``sram_2p_128x64`` wrappers in the netlist.
+     - ``make ci-flow-8path``, with ``floorplan_macro_r180`` still refused
+   * - E2
+     - The specification still describes the four-path build, and ``design_8path.json`` names it as the
+       derivative's. The plan (Trial synthesis and the number of paths) makes tags 4 to 7 malformed and
+       ``LOSS_DISTANCE_0`` to ``_3`` the only distances, and the interface description says that tags run from 0 to
+       3. The derivative records a new packet with tag 5 and counts it in ``SENT``, where the specification asks for
+       ``REJECT_FORMAT``, and a read of 0x0030 returns 8 with ``reg_err`` 0, where the specification gives an
+       unmapped address.
+     - minor
+     - The plan and the interface description give the values of each build in one table: tag range, distance
+       registers (0x0020 to 0x002C, or 0x0020 to 0x003C), macros and base row.
+     - ``registers`` and ``reorder`` built with ``SCOREBOARD_PATHS=8`` (every distance read, tags 0 to 7)
+   * - E3
+     - The derivative's sign-off configuration carries none of the release's planted faults, so its sign-off never
+       shows that the bench still catches them at eight paths. Built at eight paths with
+       ``maximum_from_lost_slot.patch``, the bench fails ``reorder`` (unexpected descriptor of PSN 4001 on path 1 in
+       the case of a late original before the resend) and ``random`` with seed 1, while ``same_conn`` passes.
+     - minor
+     - The ``[[fault]]`` entries of the RTL and constraint faults go into ``tx_scoreboard_8path.toml`` as well.
+     - sign-off ``faults`` of the derivative
+
+The cases below hold at eight paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - result
+   * - loss compare (A5)
+     - The tags reach A5 from the ``a4_tags`` registers, three stages after the read, so the macro's 240 ps (derated)
+       ends in the A2 registers beside the macros, with arrivals of 300 to 331 ps on the placed design. The worst read,
+       ``u_base_lo`` through the next-PSN sum into ``a2_cum_near``, keeps +133.5 ps routed. Each limit takes a 7-bit
+       subtract and a 7-bit add before it is decoded into 128 slots (1,024 mask bits in all), and each slot then
+       selects one of eight by its tag. From the distance registers to ``a5_lost`` the slack is +224.7 ps in synthesis
+       (26 cells), +167.2 ps placed and +107.2 ps routed (20 cells, largest fan-out 43), against +143.1 ps in the
+       four-path block. From the maxima it is +131.6 ps routed and from the tags +443.9 ps. The A3 tag decode into
+       ``a3_candidate_slot`` keeps +226.7 ps routed. The loss compare now holds seven of the ten worst setup
+       endpoints, 1 ps behind the worst (+106.2 ps, ``u_align/a1_offset``).
+   * - merge loop (A4)
+     - The loop holds 192 registers (``a4_acked`` and ``a4_max``, 160 at four paths). The next operation on the
+       connection takes 344 bits of in-flight state within a cycle: base 24, lost 128, acked 128 and eight 8-bit
+       maxima. The eight compares run side by side, so the depth does not grow, and only the select of ``a3_loop``
+       widens from 160 to 192 bits. Loop to loop the slack is +413.1 ps in synthesis (15 cells), +316.0 ps placed
+       and +277.1 ps routed, and into the loop +217.2 ps routed, against +361.3 ps and +230.5 ps at four paths.
+   * - backlog envelope (Credits)
+     - The backlog counts descriptors, not paths (at most 8 x 128 = 1,024 in 11 bits). An acknowledgment with one loss
+       on each of eight paths is a vector of 8, which joins only at a backlog of 0, as does one with two losses on
+       each of four paths. Beyond the envelope ``ack_ready`` falls for a cycle as the plan states. At eight paths the
+       ``backpressure`` run takes 50 acknowledgments in 50 cycles with 10 losses in a row and 51 in 52 with 11, and 100
+       seeds each of ``same_conn``, ``workload`` and ``random`` pass at 1.000 acknowledgments a cycle.
+   * - power grid
+     - An estimate until the derivative's own IR run: 12 macros at 4.45 mW and about 9.7 mW of cells (the four-path 8.2
+       mW scaled by cells) give 63.1 mW, 100 mA at 0.63 V. Both outlines are 2:1, so the sheet drop Rs x I x H / (8 x W)
+       scales with the current alone. The grid at a 2.56 um M7 pitch dropped 1.36% at 48.2 mW (1.79 ohm a square in
+       effect), which gives 1.78% (11.2 mV) here, and the first pass's 1.94% at 66.3 mW gives 1.85%. The limit allows
+       2.01 ohm a square. A pitch of 2.816 um would drop about 1.9% and the 3.84 um pitch 2.5%, so the pitch must stay
+       below about 2.9 um. At 2.56 um the grid leaves 45% of M7, 80% of M5 and 84% of M6, of which the first routed
+       layout uses about 19%, 20% and 31% (32,589, 83,872 and 99,670 um), with no violation. The south pins keep the
+       four-path positions on M5.
+   * - other state
+     - ``LOSS_DISTANCE_0`` to ``_7`` lie at 0x0020 to 0x003C, clear of the counters at 0x0100. The descriptor carries
+       a 3-bit path and the 3-bit session is unchanged. The scanner's eight entries each hold three tag planes
+       (``u_scan`` 5,846 registers, 4,809 at four paths), the queue keeps 32 words of 40 bits, and the credit counts
+       operations, not paths. The core reset clears no macro at either size. ``registers``, ``sessions``,
+       ``core_reset``, ``both_resets`` and ``latency`` (8 edges on paths 0, 5, 7 and 2) pass at eight paths.
