@@ -54,11 +54,13 @@ include model/model.mk
 include scripts/handoff.mk
 
 # Test command of CI
-# The function checks need only the sources, coverage included since the RTL freeze. The flow runs through global placement with its gates, the
-# placed netlist is proved equal to the RTL, and the early sign-off judges the placed DEF.
+# For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
+# runs through global placement with its gates, the placed netlist is proved equal to the RTL, and the early
+# sign-off judges the placed DEF. The released block and the eight-path derivative run side by side, each on
+# half of the cores, once the shared technology is derived.
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-function test-early
+.PHONY: test test-design test-function test-early
 
 test-function: $(TECH_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
@@ -66,9 +68,23 @@ test-function: $(TECH_STAMP)
 test-early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-test: test-function tech-check ci-flow
+test-design: test-function ci-flow
 	$(MAKE) equivalence NETLIST=$(FLOW_BUILD)/3_global_place.v
 	$(MAKE) test-early
+
+TEST_LOGS := build/test
+
+test: $(TECH_STAMP)
+	$(MAKE) tech-check
+	@mkdir -p $(TEST_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/released.log 2>&1 & released=$$!; \
+	$(MAKE) VARIANT=8path SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/derivative.log 2>&1 & derivative=$$!; \
+	status=0; wait $$released || status=1; echo "test: released block done after $$(( $$(date +%s) - start )) s"; \
+	wait $$derivative || status=$$((status + 2)); echo "test: derivative done after $$(( $$(date +%s) - start )) s"; \
+	for name in released derivative; do echo "== $$name design"; cat $(TEST_LOGS)/$$name.log; done; \
+	[ $$status -eq 0 ] || { echo "test: FAIL ($$status)"; exit 1; }
+	@echo "test: PASS"
 
 # Sign-off of the block from a clean checkout
 # The layout is rebuilt to GDS, the project's own scripts judge what the sign-off command does not measure,

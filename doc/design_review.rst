@@ -197,8 +197,8 @@ with 5% OCV and 35 ps uncertainty. The RTL needs no change for any of the rows b
        ``FAIL macros: 12 macros, one north row, R0 or MY`` although all twelve stand legally in the north row, so the
        derivative's ``ci-flow`` can never pass and the bad floorplan cases behind it are never judged.
      - minor
-     - The check takes the macro count from the design: 5 + 2 x ``TAG_BITS``, and one more where the base row of
-       24 + 8 x ``PATHS`` bits exceeds 64, or the number of ``sram_2p_128x64`` wrappers in the netlist.
+     - The macro count is a floorplan setting of each build, nine for the released block and twelve for the
+       derivative, and the check holds the layout to it.
      - ``make ci-flow-8path``, with ``floorplan_macro_r180`` still refused
    * - E2
      - The specification still describes the four-path build, and ``design_8path.json`` names it as the
@@ -217,7 +217,7 @@ with 5% OCV and 35 ps uncertainty. The RTL needs no change for any of the rows b
        ``maximum_from_lost_slot.patch``, the bench fails ``reorder`` (unexpected descriptor of PSN 4001 on path 1 in
        the case of a late original before the resend) and ``random`` with seed 1, while ``same_conn`` passes.
      - minor
-     - The ``[[fault]]`` entries of the RTL and constraint faults go into ``tx_scoreboard_8path.toml`` as well.
+     - The derivative's sign-off configuration plants the release's RTL, crossing and constraint faults too.
      - sign-off ``faults`` of the derivative
 
 The cases below hold at eight paths.

@@ -3,8 +3,30 @@ Interface of the transmit scoreboard
 
 This page gives every port, word and register of ``tx_scoreboard`` as seen from outside. The rules by which the block
 changes its state are in the specification (the plan, sections Send records, Acknowledgments and Loss). Where two
-requests can meet on one connection, register or port, the outcome is stated here. The block is built with ``PATHS``
-= 4 paths per connection, so path tags run from 0 to 3.
+requests can meet on one connection, register or port, the outcome is stated here. The block is built in two
+sizes, which differ only in ``PATHS``, the number of paths per connection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``PATHS``
+     - legal path tags
+     - loss-distance registers
+     - malformed by its path tag
+   * - released block
+     - 4
+     - 0 to 3
+     - ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_3``, 0x0020 to 0x002C
+     - tags 4 to 7
+   * - eight-path derivative
+     - 8
+     - 0 to 7
+     - ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``, 0x0020 to 0x003C
+     - none, since the 3-bit field cannot hold 8 or more
+
+Ports, words and timing are the same in both. An address in the loss-distance range above the last register of the
+build is unmapped.
 
 Ports
 -----

@@ -1,8 +1,8 @@
 # Eight-path derivative settings
 
 # Floorplan
-# The outline follows the netlist at 52% until the derivative's RTL is frozen.
-unset -nocomplain frozen_rows
+# The outline is frozen with the derivative's RTL at 408 rows, 224.640 x 112.320 um.
+set frozen_rows 408
 
 # Eight paths add the third tag plane and the second base macro.
 set macro_count 12
@@ -12,3 +12,4 @@ set macro_count 12
 # 20 um wide against 25 um in the four-path block. Rows held 2.16 um back from the pins leave the
 # pins' M4 stubs and their vias to M5 clear of cell pins.
 set row_halo_pin_side 2.16
+
