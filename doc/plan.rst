@@ -428,11 +428,11 @@ placement repair. The placed count includes taps and repair buffers.
      - 64,848
      - 224.6 x 112.3 um
 
-``PATHS`` is set to 4, which comes nearest the target of about 50,000 placed instances. The tags then take two bits
+The released block sets ``PATHS`` to 4, which comes nearest the target of about 50,000 placed instances. The tags then take two bits
 in four macros, and the base row (24 bits and four 8-bit maxima) fits one macro, so the block has nine macros:
 ``u_acked_lo``, ``u_acked_hi``, ``u_lost_lo``, ``u_lost_hi``, ``u_tag0_lo``, ``u_tag0_hi``, ``u_tag1_lo``,
 ``u_tag1_hi`` and ``u_base_lo``. Path tags 4 to 7 are malformed, and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_3`` are the
-only distance registers.
+only distance registers. The eight-path derivative (next section but one) builds the same RTL with ``PATHS`` = 8.
 
 Cells by unit at ``PATHS`` = 4:
 
@@ -497,6 +497,119 @@ starting utilization asks for a core of 20,164 um2. A core of 2:1 with 1.08 um b
 (die_area_um2 20,832.5). The starting utilization is then 51.97%. The floorplan holds the outline at these 370 rows
 from now on, and it never grows. An RTL change after the freeze needs a reason from a report, a review or a failing
 test.
+
+Eight-path derivative
+---------------------
+
+The derivative is the block that the requirements plan: eight paths per connection and twelve macros. It is built
+from the same RTL with the define ``SCOREBOARD_PATHS`` set to 8 (``make VARIANT=8path``, design description
+``design_8path.json``, sign-off configuration ``tx_scoreboard_8path``), in a build folder of its own. The top module,
+the instance names, the ports, clocks, modes and every target are those of the released block, so the same
+constraints, floorplan, scan and figure scripts serve both. Four paths stay the default.
+
+Size
+~~~~
+
+With eight paths the tags take three bit planes (``u_tag2_lo`` and ``u_tag2_hi`` join), the base row of 24 + 8 x 8 = 88
+bits spans ``u_base_lo`` and ``u_base_hi``, all eight tags and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7`` are legal, and
+the merge loop compares eight maxima. Synthesis of the current RTL gives these figures (run record First full pass of
+the eight-path derivative), against 57,856 cells and 64,848 placed instances in the trial at ``PATHS`` = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_align``
+     - 19,012
+     - 2,568
+     - 2,279
+   * - ``u_scan``
+     - 14,160
+     - 5,846
+     - 2,613
+   * - ``u_track``
+     - 8,792
+     - 1,042
+     - 1,031
+   * - ``u_send``
+     - 8,597
+     - 2,114
+     - 1,324
+   * - ``u_bank``
+     - 2,685
+     - 631
+     - 390
+   * - ``u_merge``
+     - 2,271
+     - 783
+     - 346
+   * - ``u_wupd``
+     - 1,851
+     - 713
+     - 334
+   * - ``u_reg``
+     - 270
+     - 87
+     - 40
+   * - ``u_state``, synchronizers and top
+     - 174
+     - 6
+     - 3,320, of which 3,302 are macros
+   * - total
+     - 57,812
+     - 13,790
+     - 11,676
+
+The SLVT share is 8.2% of the standard cells after synthesis and 8.0% after placement. Placement holds 65,876
+instances with taps, repair buffers and the twelve macros. The scanner's eight buffer entries each keep three tag
+planes beside the loss vector, so ``u_scan`` grows by 1,037 flops. The credit counts descriptors and operations in
+flight, not paths, so its rule and the buffer of eight entries are unchanged (see Credits).
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+After the scan swap the standard cells take 9,378.6 um2 and the twelve macros 3,370.8 um2, so 52% asks for a core of
+24,518 um2. A 2:1 die with 1.08 um of margin gives 408 rows, a core of 222.480 x 110.160 um and a die of 224.640 x
+112.320 um (die_area_um2 25,231.6), at 52.02% starting utilization.
+
+The twelve macros stand in the north row in six facing pairs, west to east ``u_tag0_lo`` and ``u_tag1_lo``,
+``u_tag2_lo`` and ``u_lost_lo``, ``u_acked_lo`` and ``u_base_lo``, ``u_base_hi`` and ``u_acked_hi``, ``u_lost_hi`` and
+``u_tag2_hi``, ``u_tag1_hi`` and ``u_tag0_hi``, with channels of 20.25 um against about 25 um in the released block.
+Each macro has a pin on nearly every M4 track of its pin edge, and the rows stop 2.16 um short of the pins, twice the
+released block's keep-out, so that every pin keeps its M4 stub and its via to M5 clear of cell pins. With 1.08 um the
+router left 17 pin-access violations at the centre pair, and channels weighted by their cell load left 31.
+
+The south pins keep the released block's positions and bit order, so the transmit scheduler and the receive pipeline
+abut both blocks alike, and the east 34 um of the south edge stay free. The pin order file of the derivative gives the
+same M7 straps, 0.544 um wide at a 2.56 um pitch. The grid is the released block's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Twelve macros at their view's 4.45 mW and about 9 mW of cells draw about 62 mW, 99 mA at 0.63 V. Both outlines are 2:1,
+so the sheet drop scales with the current alone, and the released block's 1.36% at 48.2 mW predicts about 1.8%. The
+first full pass measured 62.5 mW and 1.32% on VDD (8.34 mV at ``u_tag0_lo``) and 1.03% on VSS, lower than the
+estimate since the macros sit at the north edge, next to their feed. A 2.56 um pitch is kept, since a pitch above
+about 2.9 um would pass 2% on the estimate.
+
+Scan enable
+~~~~~~~~~~~
+
+Timing repair after the scan enable tree is built takes some of its buffers out, because ``scan_en`` is constant in
+both modes, and hangs their loads on the buffer above. In the derivative that left 88 loads on one buffer and 0.40 ns
+of slew at SS on 169 enable pins. An ECO on the routed design (``flow/eco_enable.tcl``) splits every enable net of
+more than 24 loads again, and a clean build repeats it.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen with the outline above: 224.640 x 112.320 um, die_area_um2 25,231.6, 52.02% starting
+utilization at 408 rows, which the floorplan now holds. The outline never grows. The one RTL change for the
+derivative puts ``PATHS`` behind the define, with four as the default, and the released block's netlist is proved
+equal to the RTL of release 1.0 (``make equivalence-release``).
 
 Budgets
 -------
