@@ -926,6 +926,11 @@ module tx_scoreboard_tb;
     return 3'(number % PATHS);
   endfunction
 
+  // The directed cases run on the top four paths, which are 4 to 7 at eight paths and 0 to 3 at four.
+  function automatic bit [2:0] upper_path(int number);
+    return 3'((number + PATHS - 4) % PATHS);
+  endfunction
+
   function automatic int open_row(int row, bit [23:0] psn, bit [2:0] path, int after_id = -2, int gap = 0);
     planned_next[row] = psn + 1;
     return push_send(send_word(connection(row), psn, path, 0, 1), after_id, gap);
@@ -1117,12 +1122,12 @@ module tx_scoreboard_tb;
     word_t update;
     note($sformatf("case 1, timer retransmission mark, row %0d", row));
     since = edge_number;
-    void'(open_row(row, 90, 0));
-    void'(send_burst(row, 10, 0));
-    void'(send_burst(row, 50, 1));
+    void'(open_row(row, 90, upper_path(0)));
+    void'(send_burst(row, 10, upper_path(0)));
+    void'(send_burst(row, 50, upper_path(1)));
     void'(send_ack(row, 100, 100, sack_bits(100, 101, 150)));
     settle();
-    void'(retransmit(row, 100, 1));
+    void'(retransmit(row, 100, upper_path(1)));
     void'(send_ack(row, 100, 100, sack_bits(100, 150, 150)));
     settle();
     expect_descriptors("case 1", row, 100, since, 0);
@@ -1132,19 +1137,19 @@ module tx_scoreboard_tb;
     if (update[33:10] != 151 || !update[37]) fail("case 1: the last window update is not empty at 151");
   endtask
 
-  // Review case 2, PSN 60 lost and resent on slow path 1, whose late original must not move path 1
+  // Review case 2, PSN 60 lost and resent on the slow path, whose maximum its late original must not move
   task automatic case_late_original_after_loss(int row);
     int since;
     note($sformatf("case 2, late original after a loss, row %0d", row));
     since = edge_number;
-    void'(open_row(row, 10, 0));
-    void'(send_burst(row, 9, 0));
-    void'(send_new(row, 1));
-    void'(send_burst(row, 59, 0));
+    void'(open_row(row, 10, upper_path(0)));
+    void'(send_burst(row, 9, upper_path(0)));
+    void'(send_new(row, upper_path(1)));
+    void'(send_burst(row, 59, upper_path(0)));
     void'(send_ack(row, 20, 20, sack_bits(20, 21, 59) | sack_bits(20, 61, 70)));
     drain();
     expect_descriptors("case 2", row, 60, since, 1);
-    void'(retransmit(row, 60, 1));
+    void'(retransmit(row, 60, upper_path(1)));
     void'(send_ack(row, 20, 20, sack_bits(20, 21, 70)));
     drain();
     expect_descriptors("case 2", row, 20, since, 0);
@@ -1153,7 +1158,8 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
-  // PSN start + 30 lost on path 0 and SACKed while its descriptor waits, then SACKed again after its resend on path 1
+  // PSN start + 30 lost on the fast path and SACKed while its descriptor waits, then SACKed again after its resend on
+  // the slow one
   task automatic case_late_original_before_resend(int row);
     int since;
     bit [23:0] start;
@@ -1161,9 +1167,9 @@ module tx_scoreboard_tb;
     note($sformatf("late original before the resend, row %0d", row));
     since = edge_number;
     start = 4000;
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 4, 1));
-    void'(send_burst(row, 36, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 4, upper_path(1)));
+    void'(send_burst(row, 36, upper_path(0)));
     settle();
 
     // hold the descriptor of start + 30 on offer while its late original is SACKed
@@ -1180,9 +1186,9 @@ module tx_scoreboard_tb;
     drain();
     expect_descriptors("late original before the resend", row, start + 30, since, 1);
 
-    // Resend on path 1 and let the mark issue alone, so that only the stored lost bit keeps the repeated
-    // SACK of start + 30 away from path 1, whose packets start + 1 to start + 4 lie far below it.
-    void'(retransmit(row, start + 30, 1));
+    // Resend on the slow path and let the mark issue alone, so that only the stored lost bit keeps the repeated
+    // SACK of start + 30 away from that path, whose packets start + 1 to start + 4 lie far below it.
+    void'(retransmit(row, start + 30, upper_path(1)));
     settle();
     void'(send_ack(row, start + 1, start + 1, all_path_0));
     drain();
@@ -1201,8 +1207,8 @@ module tx_scoreboard_tb;
     bit taken;
     word_t update;
     note($sformatf("case 3, reopen with a stalled window update, row %0d", row));
-    void'(open_row(row, 500, 0));
-    void'(send_burst(row, 9, 0));
+    void'(open_row(row, 500, upper_path(0)));
+    void'(send_burst(row, 9, upper_path(0)));
     settle();
     wupd_hold = 1;
     wupd_release_id = -1;
@@ -1210,7 +1216,7 @@ module tx_scoreboard_tb;
     wait_offer(0);
     offered = wupd_data;
     old_session = model.session[row];
-    open_id = open_row(row, 7000, 2);
+    open_id = open_row(row, 7000, upper_path(2));
     wupd_release_gap = 1;
     wupd_release_id = open_id;
     wait_accepted(open_id);
@@ -1221,7 +1227,7 @@ module tx_scoreboard_tb;
     if (!taken) fail("case 3: the stalled update was not taken unchanged in the cycle after the open");
     if (offered[36:34] != old_session) fail("case 3: the stalled update does not carry the old session");
     wupd_hold = 0;
-    void'(send_burst(row, 5, 2));
+    void'(send_burst(row, 5, upper_path(2)));
     void'(send_ack(row, 7003, 7003, '0));
     drain();
     update = last_update(row);
@@ -1237,12 +1243,12 @@ module tx_scoreboard_tb;
     int second_open;
     bit [2:0] old_session;
     note($sformatf("case 4, two reopens with a queued update, row %0d", row));
-    void'(open_row(row, 300, 0));
-    void'(send_burst(row, 40, 0));
-    void'(open_row(first_other, 1000, 0));
-    void'(send_burst(first_other, 10, 0));
-    void'(open_row(second_other, 2000, 0));
-    void'(send_burst(second_other, 10, 0));
+    void'(open_row(row, 300, upper_path(0)));
+    void'(send_burst(row, 40, upper_path(0)));
+    void'(open_row(first_other, 1000, upper_path(0)));
+    void'(send_burst(first_other, 10, upper_path(0)));
+    void'(open_row(second_other, 2000, upper_path(0)));
+    void'(send_burst(second_other, 10, upper_path(0)));
     settle();
     wupd_hold = 1;
     wupd_release_id = -1;
@@ -1253,9 +1259,9 @@ module tx_scoreboard_tb;
     old_session = model.session[row];
     since = edge_number;
     ack_id = send_ack(row, 315, 315, sack_bits(315, 320, 330));
-    first_open = open_row(row, 300, 0, ack_id, 1);
-    second_open = open_row(row, 300, 0, first_open, 1);
-    void'(send_burst(row, 40, 0));
+    first_open = open_row(row, 300, upper_path(0), ack_id, 1);
+    second_open = open_row(row, 300, upper_path(0), first_open, 1);
+    void'(send_burst(row, 40, upper_path(0)));
     wait_accepted(second_open);
     expect_spacing("case 4", ack_id, first_open, 1);
     expect_spacing("case 4", first_open, second_open, 1);
@@ -1284,19 +1290,19 @@ module tx_scoreboard_tb;
     bit [31:0] count_after;
     word_t update;
     note($sformatf("case 5, window limit lowered to 64, row %0d", row));
-    void'(open_row(row, 0, 0));
-    void'(send_burst(row, 63, 0));
+    void'(open_row(row, 0, upper_path(0)));
+    void'(send_burst(row, 63, upper_path(0)));
     settle();
     write_register(ADDRESS_WINDOW_LIMIT, 64);
     read_register(counter_address(OVER_LIMIT), count_before);
-    void'(send_new(row, 1));
-    void'(send_new(row, 1));
+    void'(send_new(row, upper_path(1)));
+    void'(send_new(row, upper_path(1)));
     settle();
     read_register(counter_address(OVER_LIMIT), count_after);
     if (count_after - count_before != 2)
       fail($sformatf("case 5: OVER_LIMIT rose by %0d, expected 2", count_after - count_before));
     void'(send_ack(row, 30, 30, '0));
-    void'(send_burst(row, 5, 1));
+    void'(send_burst(row, 5, upper_path(1)));
     void'(send_ack(row, 71, 71, '0));
     drain();
     update = last_update(row);
@@ -1310,8 +1316,9 @@ module tx_scoreboard_tb;
     int first_id;
     int second_id;
     note($sformatf("case 6, overtaking acknowledgment at spacing %0d, row %0d", spacing, row));
-    void'(open_row(row, 100, 3));
-    for (int psn = 101; psn < 200; psn++) void'(send_new(row, (psn == 150 || psn == 170) ? 1 : (psn == 160 ? 2 : 3)));
+    void'(open_row(row, 100, upper_path(3)));
+    for (int psn = 101; psn < 200; psn++)
+      void'(send_new(row, (psn == 150 || psn == 170) ? upper_path(1) : (psn == 160 ? upper_path(2) : upper_path(3))));
     settle();
     since = edge_number;
     first_id = send_ack(row, 101, 101, sack_bits(101, 160, 160));
@@ -1333,8 +1340,8 @@ module tx_scoreboard_tb;
     note($sformatf("lost retransmission, row %0d", row));
     since = edge_number;
     start = 2000;
-    void'(open_row(row, start, 2));
-    void'(send_burst(row, 20, 2));
+    void'(open_row(row, start, upper_path(2)));
+    void'(send_burst(row, 20, upper_path(2)));
     void'(send_ack(row, start + 5, start + 5, sack_bits(start + 5, start + 6, start + 20)));
     drain();
     expect_descriptors("lost retransmission", row, start + 5, since, 1);
@@ -1344,7 +1351,7 @@ module tx_scoreboard_tb;
     void'(send_ack(row, start + 5, start + 5, sack_bits(start + 5, start + 6, start + 40)));
     drain();
     expect_descriptors("lost retransmission", row, start + 5, since, 1);
-    void'(retransmit(row, start + 5, 1));
+    void'(retransmit(row, start + 5, upper_path(1)));
     void'(send_ack(row, start + 41, start + 41, '0));
     drain();
   endtask
@@ -1358,8 +1365,8 @@ module tx_scoreboard_tb;
     note($sformatf("stale descriptor, row %0d", row));
     since = edge_number;
     start = 3000;
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 30, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 30, upper_path(0)));
     settle();
     rtx_hold = 1;
     rtx_release_id = -1;
@@ -1381,7 +1388,7 @@ module tx_scoreboard_tb;
         fail("stale descriptor: the descriptor did not trail the update");
 
     // the scheduler should drop it; retransmitting it anyway retags slot start + 138
-    void'(send_burst(row, 108, 3));
+    void'(send_burst(row, 108, upper_path(3)));
     void'(retransmit(row, start + 10, path_of(6)));
     void'(send_burst(row, 12, path_of(6)));
     settle();
@@ -1393,7 +1400,8 @@ module tx_scoreboard_tb;
       if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] == row &&
           descriptor_log[index].word[33:10] == start + 138 && descriptor_log[index].word[36:34] == path_of(6))
         found = 1;
-    if (!found) fail("stale descriptor: PSN start + 138 not declared lost on the rewritten path 6");
+    if (!found)
+      fail($sformatf("stale descriptor: PSN start + 138 not declared lost on the rewritten path %0d", path_of(6)));
     void'(send_ack(row, start + 151, start + 151, '0));
     drain();
   endtask
@@ -1406,9 +1414,10 @@ module tx_scoreboard_tb;
     bit [23:0] start;
     note($sformatf("base move pair, spacing %0d, %s, row %0d", spacing, reordered ? "reordered" : "in order", row));
     start = 24'(5000 + 1000 * row);
-    void'(open_row(row, start, 0));
+    void'(open_row(row, start, upper_path(0)));
     for (int offset = 1; offset < 100; offset++)
-      void'(send_new(row, (offset == 50 || offset == 54 || offset == 58 || offset == 66) ? 2 : 0));
+      void'(send_new(row, (offset == 50 || offset == 54 || offset == 58 || offset == 66) ? upper_path(2)
+                                                                                       : upper_path(0)));
     settle();
     since = edge_number;
     first_id = send_ack(row, start + 20, start + 20, '0);
@@ -1435,9 +1444,9 @@ module tx_scoreboard_tb;
     bit [23:0] start;
     note($sformatf("full window pair, spacing %0d, %s, row %0d", spacing, reordered ? "reordered" : "in order", row));
     start = 24'(200000 + 1000 * row);
-    write_register(loss_distance_address(3), 1);
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 127, 0));
+    write_register(loss_distance_address(upper_path(3)), 1);
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 127, upper_path(0)));
     settle();
     since = edge_number;
     first_id = send_ack(row, start + 20, start + 20, '0);
@@ -1447,7 +1456,7 @@ module tx_scoreboard_tb;
                               spacing);
     settle();
     expect_spacing("full window pair", first_id, second_id, spacing);
-    void'(send_burst(row, 20, 3));
+    void'(send_burst(row, 20, upper_path(3)));
     settle();
     void'(send_ack(row, start + 20, start + 20, sack_bits(start + 20, start + 147, start + 147)));
     drain();
@@ -1455,7 +1464,7 @@ module tx_scoreboard_tb;
       expect_descriptors("full window pair", row, start + offset, since, 1);
     void'(send_ack(row, start + 148, start + 148, '0));
     drain();
-    write_register(loss_distance_address(3), 8);
+    write_register(loss_distance_address(upper_path(3)), 8);
   endtask
 
   // one acknowledgment that declares one loss on an idle block
@@ -1640,8 +1649,8 @@ module tx_scoreboard_tb;
     note($sformatf("outputs stalled for 500 cycles, %0d connections, %s", rows,
                    merging ? "two acknowledgments each" : "one acknowledgment each"));
     for (int row = first_row; row < first_row + rows; row++) begin
-      void'(open_row(row, 24'(70000 + 300 * row), 0));
-      void'(send_burst(row, 23, 0));
+      void'(open_row(row, 24'(70000 + 300 * row), upper_path(0)));
+      void'(send_burst(row, 23, upper_path(0)));
     end
     settle();
     since = edge_number;
@@ -1679,10 +1688,10 @@ module tx_scoreboard_tb;
     int seen;
     int open_id;
     note($sformatf("reopen %0d times with descriptors queued, row %0d", reopens, row));
-    void'(open_row(row, 700, 0));
-    void'(send_burst(row, 29, 0));
-    void'(open_row(other, 800, 0));
-    void'(send_burst(other, 29, 0));
+    void'(open_row(row, 700, upper_path(0)));
+    void'(send_burst(row, 29, upper_path(0)));
+    void'(open_row(other, 800, upper_path(0)));
+    void'(send_burst(other, 29, upper_path(0)));
     settle();
     rtx_hold = 1;
     rtx_release_id = -1;
@@ -1691,7 +1700,7 @@ module tx_scoreboard_tb;
     wait_offer(1);
     since = edge_number;
     open_id = -1;
-    for (int index = 0; index < reopens; index++) open_id = open_row(row, 700, 1, open_id, 1);
+    for (int index = 0; index < reopens; index++) open_id = open_row(row, 700, upper_path(1), open_id, 1);
     wait_accepted(open_id);
     wait_edges(4);
     rtx_hold = 0;
@@ -1715,15 +1724,15 @@ module tx_scoreboard_tb;
     bit [2:0] old_session;
     note($sformatf("acknowledgment %0d edges before an open, row %0d", spacing, row));
     start = 24'(90000 + 400 * row);
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 29, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 29, upper_path(0)));
     settle();
     old_session = model.session[row];
     since = edge_number;
     ack_id = send_ack(row, start + 2, start + 2, sack_bits(start + 2, start + 15, start + 29), -1);
-    if (spacing == 0) open_id = open_row(row, start + 1000, 1, -1);
-    else open_id = open_row(row, start + 1000, 1, ack_id, spacing);
-    void'(send_burst(row, 9, 1));
+    if (spacing == 0) open_id = open_row(row, start + 1000, upper_path(1), -1);
+    else open_id = open_row(row, start + 1000, upper_path(1), ack_id, spacing);
+    void'(send_burst(row, 9, upper_path(1)));
     settle();
     expect_spacing("acknowledgment across open", ack_id, open_id, spacing);
     void'(send_ack(row, start + 1005, start + 1005, '0));
@@ -1743,8 +1752,8 @@ module tx_scoreboard_tb;
     note($sformatf("pending tables filled, rows %0d to %0d opened while rows %0d to %0d are acknowledged",
                    first_open_row, first_open_row + 11, first_busy_row, first_busy_row + 3));
     for (int index = 0; index < 4; index++) begin
-      void'(open_row(first_busy_row + index, 24'(20000 + 1000 * index), 0));
-      void'(send_burst(first_busy_row + index, 30, path_of(index)));
+      void'(open_row(first_busy_row + index, 24'(20000 + 1000 * index), upper_path(0)));
+      void'(send_burst(first_busy_row + index, 30, upper_path(index)));
     end
     settle();
     low_before = send_ready_low + ack_ready_low;
@@ -1755,10 +1764,10 @@ module tx_scoreboard_tb;
     end
     for (int index = 0; index < 12; index++) begin
       planned_next[first_open_row + index] = 24'(5001 + index);
-      void'(push_send(send_word(connection(first_open_row + index), 24'(5000 + index), 0, 0, 1), -1));
+      void'(push_send(send_word(connection(first_open_row + index), 24'(5000 + index), upper_path(0), 0, 1), -1));
     end
     for (int index = 0; index < 12; index++)
-      void'(push_send(send_word(connection(first_open_row + index), 24'(5000 + index), 1, 1, 0), -1));
+      void'(push_send(send_word(connection(first_open_row + index), 24'(5000 + index), upper_path(1), 1, 0), -1));
     settle();
     note($sformatf("%0d edges with send_ready or ack_ready low", send_ready_low + ack_ready_low - low_before));
     for (int index = 0; index < 12; index++)
@@ -1796,9 +1805,10 @@ module tx_scoreboard_tb;
                    7'(start + first_lost + 1), start[6:0], row));
     since = edge_number;
     last = first_lost + 9;
-    void'(open_row(row, start, 0));
+    void'(open_row(row, start, upper_path(0)));
     for (int offset = 1; offset <= last; offset++)
-      void'(send_new(row, (offset == first_lost || offset == first_lost + 1 || offset == last) ? 1 : 0));
+      void'(send_new(row, (offset == first_lost || offset == first_lost + 1 || offset == last) ? upper_path(1)
+                                                                                                 : upper_path(0)));
     settle();
     bitmap = sack_bits(start, start, start + last) & ~sack_bits(start, start + first_lost, start + first_lost + 1);
     void'(send_ack(row, start, start, bitmap));
@@ -1813,8 +1823,8 @@ module tx_scoreboard_tb;
   task automatic case_full_window_base_sack(int row, bit [23:0] start);
     int since;
     note($sformatf("full window with the base acknowledged, base slot %0d, row %0d", start[6:0], row));
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 127, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 127, upper_path(0)));
     settle();
     since = edge_number;
     void'(send_ack(row, start, start, sack_bits(start, start, start) | sack_bits(start, start + 10, start + 10)));
@@ -1835,8 +1845,8 @@ module tx_scoreboard_tb;
     bit [127:0] bitmap;
     note($sformatf("acknowledgment repeated at spacing %0d, losses at slots %0d and %0d, row %0d", spacing,
                    7'(start + first_lost), 7'(start + second_lost), row));
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, count - 1, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, count - 1, upper_path(0)));
     settle();
     since = edge_number;
     bitmap = sack_bits(start, start, start + count - 1) & ~sack_bits(start, start + first_lost, start + first_lost) &
@@ -1859,8 +1869,8 @@ module tx_scoreboard_tb;
     bit [23:0] start;
     note($sformatf("descriptor queue filled by one connection, row %0d", row));
     start = 24'(150000 + 300 * row);
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 60, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 60, upper_path(0)));
     settle();
     since = edge_number;
     rtx_hold = 1;
@@ -1874,8 +1884,8 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
-  // path 1 of one connection drops a stretch of packets while every arrival is acknowledged in its own cycle
-  // With loss distance 3, the acknowledgment of the first path 1 packet after the stretch declares every dropped
+  // one of two paths of a connection drops a stretch of packets while every arrival is acknowledged in its own cycle
+  // With loss distance 3, the acknowledgment of that path's first packet after the stretch declares every dropped
   // packet but the last (stretch - 1 of them), and the one two cycles later declares the last. The scanner picks one
   // descriptor a cycle from the edge at which a vector arrives, so stretch - 3 still wait when the second loss is at
   // A5. A stretch of 10 leaves 7, the most that the credit must pass. A stretch of 11 leaves 8, and the plain credit
@@ -1896,16 +1906,17 @@ module tx_scoreboard_tb;
     int seen;
     bit [23:0] previous;
     word_t update;
-    note($sformatf("%0d losses in a row on path 1 under back-to-back acknowledgments, row %0d", stretch, row));
+    note($sformatf("%0d losses in a row on path %0d under back-to-back acknowledgments, row %0d", stretch,
+                   upper_path(1), row));
     start = 24'(400000 + 1000 * row);
     first_dropped = 15;
     last_offset = first_dropped + 2 * stretch + 24;
-    write_register(loss_distance_address(0), 3);
-    write_register(loss_distance_address(1), 3);
+    write_register(loss_distance_address(upper_path(0)), 3);
+    write_register(loss_distance_address(upper_path(1)), 3);
 
-    // send even offsets on path 0 and odd ones on path 1
-    void'(open_row(row, start, 0));
-    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(offset % 2)));
+    // send even offsets on one path and odd ones on the next
+    void'(open_row(row, start, upper_path(0)));
+    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, upper_path(offset % 2)));
     settle();
 
     // acknowledge every arrival, with the odd offsets of the stretch lost
@@ -1960,22 +1971,21 @@ module tx_scoreboard_tb;
     drain();
     update = last_update(row);
     if (update[33:10] != planned_next[row] || !update[37]) fail("loss backlog: the last window update is not empty");
-    write_register(loss_distance_address(0), 8);
-    write_register(loss_distance_address(1), 8);
+    write_register(loss_distance_address(upper_path(0)), 8);
+    write_register(loss_distance_address(upper_path(1)), 8);
   endtask
 
   // a new packet and the acknowledgment that covers it, accepted at one edge
-  // The older packets use the path whose low tag bit differs, so a stale low bit moves the maximum onto them.
-  task automatic case_tag_forward(int row, bit [6:0] slot, bit [2:0] path);
+  // The older packets use a path whose tag differs from the new one in one bit, so that a stale copy of that bit can
+  // move the maximum onto them.
+  task automatic case_tag_forward(int row, bit [6:0] slot, bit [2:0] path, bit [2:0] older);
     int since;
     int send_id;
     int ack_id;
     bit [23:0] target;
     bit [23:0] start;
-    bit [2:0] older;
-    note($sformatf("tag of path %0d at slot %0d forwarded to an acknowledgment of the same edge, row %0d", path, slot,
-                   row));
-    older = path ^ 3'd1;
+    note($sformatf("tag of path %0d at slot %0d forwarded to an acknowledgment of its edge, older path %0d, row %0d",
+                   path, slot, older, row));
     target = {17'(20 + row), slot};
     start = target - 20;
     void'(open_row(row, start, older));
@@ -2098,11 +2108,11 @@ module tx_scoreboard_tb;
     note($sformatf("eight pending retransmission marks, row %0d", row));
     start = 24'hA5A500;
     for (int index = 0; index < 4; index++) begin
-      void'(open_row(first_busy_row + index, 24'(30000 + 1000 * index), 0));
-      void'(send_burst(first_busy_row + index, 10, path_of(index)));
+      void'(open_row(first_busy_row + index, 24'(30000 + 1000 * index), upper_path(0)));
+      void'(send_burst(first_busy_row + index, 10, upper_path(index)));
     end
-    void'(open_row(row, start, 0));
-    void'(send_burst(row, 40, 0));
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 40, upper_path(0)));
     settle();
     since = edge_number;
     for (int cycle = 0; cycle < 40; cycle++) begin
@@ -2110,11 +2120,11 @@ module tx_scoreboard_tb;
       busy_row = first_busy_row + cycle % 4;
       void'(push_ack(ack_word(connection(busy_row), model.base[busy_row], model.base[busy_row], '0), -1));
     end
-    for (int index = 0; index < 8; index++) void'(retransmit(row, start + 4 + 24'(index), 0, -1));
+    for (int index = 0; index < 8; index++) void'(retransmit(row, start + 4 + 24'(index), upper_path(0), -1));
     settle();
 
     // the full table must drain through idle issue slots, with no acknowledgment of its row
-    send_id = send_new(first_busy_row, 0, -1);
+    send_id = send_new(first_busy_row, upper_path(0), -1);
     wait_accepted(send_id, 100);
     void'(send_ack(row, start + 4, start + 4, sack_bits(start + 4, start + 12, start + 40)));
     drain();
@@ -2158,13 +2168,13 @@ module tx_scoreboard_tb;
     note($sformatf("acknowledgment of the open packet at the open's edge, then one after an idle pipeline, row %0d",
                    row));
     start = 24'(300000 + 1000 * row);
-    open_id = open_row(row, start, 0, -1);
+    open_id = open_row(row, start, upper_path(0), -1);
     ack_id = send_ack(row, start + 1, start + 1, '0, -1);
     settle();
     expect_spacing("acknowledgment with open", open_id, ack_id, 0);
 
     // send ten more and acknowledge them all
-    void'(send_burst(row, 10, path_of(1)));
+    void'(send_burst(row, 10, upper_path(1)));
     settle();
     since = edge_number;
     void'(send_ack(row, planned_next[row], planned_next[row], '0));
@@ -2255,10 +2265,10 @@ module tx_scoreboard_tb;
 
   task automatic run_latency();
     note("phase: single losses on an idle block");
-    case_single_loss_latency(1, 1000, 0, 0);
+    case_single_loss_latency(1, 1000, upper_path(0), 0);
     case_single_loss_latency(2, 24'h00FFC0, path_of(5), 1);
     case_single_loss_latency(3, 24'hFFFFFB, path_of(7), 0);
-    case_single_loss_latency(4, 24'h123440, 2, 1);
+    case_single_loss_latency(4, 24'h123440, upper_path(2), 1);
     case_single_loss_latency(5, 24'h7FFFF8, 3, 0);
     case_single_loss_latency(6, 24'h00007E, 1, 1);
     $display("FIGURE ack_to_rtx_cycles %0d", worst_latency);
@@ -2296,10 +2306,10 @@ module tx_scoreboard_tb;
     case_lost_retransmission(12);
     case_stale_descriptor(13);
     note("phase: path tags forwarded to an acknowledgment of the same edge");
-    case_tag_forward(14, 51, 1);
-    case_tag_forward(15, 51, 2);
-    case_tag_forward(16, 100, 1);
-    case_tag_forward(17, 100, 2);
+    case_tag_forward(14, 51, upper_path(1), upper_path(0));
+    case_tag_forward(15, 51, upper_path(2), upper_path(3));
+    case_tag_forward(16, 100, upper_path(1), upper_path(0));
+    case_tag_forward(17, 100, upper_path(2), upper_path(3));
     note("phase: random SACK patterns, loss distances 1, 2, 3, 5, 8, 0, 16 and 100");
     write_register(loss_distance_address(0), 1);
     write_register(loss_distance_address(1), 2);
