@@ -1040,6 +1040,14 @@ module tx_scoreboard_tb;
     return count;
   endfunction
 
+  function automatic int descriptors_since(int row, int since);
+    int count;
+    count = 0;
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] == row) count++;
+    return count;
+  endfunction
+
   function automatic word_t last_update(int row);
     for (int index = update_log.size() - 1; index >= 0; index--)
       if (update_log[index].word[6:0] == row) return update_log[index].word;
@@ -2002,6 +2010,93 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
+  // two paths whose tags differ in one bit, each acknowledged in turn beyond the other's packets
+  task automatic case_paths_one_tag_bit_apart(int row, bit [2:0] first_path, bit [2:0] second_path);
+    int since;
+    bit [23:0] start;
+    note($sformatf("paths %0d and %0d on one connection, row %0d", first_path, second_path, row));
+    start = 24'(500000 + 1000 * row);
+    since = edge_number;
+
+    // send ten packets of the second path between the open and thirty of the first
+    void'(open_row(row, start, first_path));
+    void'(send_burst(row, 10, second_path));
+    void'(send_burst(row, 30, first_path));
+    settle();
+
+    // acknowledge the first path to its end, which declares only its own open packet lost
+    void'(send_ack(row, start, start, sack_bits(start, start + 11, start + 40)));
+    drain();
+    expect_descriptors("paths one tag bit apart", row, start, since, 1);
+    for (int offset = 1; offset <= 10; offset++)
+      expect_descriptors("paths one tag bit apart", row, start + offset, since, 0);
+
+    // acknowledge the last of ten more on the second path, which declares its packets 8 and more below it
+    void'(send_burst(row, 10, second_path));
+    settle();
+    void'(send_ack(row, start, start, sack_bits(start, start + 50, start + 50)));
+    drain();
+    for (int offset = 1; offset <= 10; offset++)
+      expect_descriptors("paths one tag bit apart", row, start + offset, since, 1);
+    expect_descriptors("paths one tag bit apart", row, start + 42, since, 1);
+    expect_descriptors("paths one tag bit apart", row, start + 43, since, 0);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+  endtask
+
+  // every path's own loss distance, first against the maxima of one acknowledgment and then against the stored ones
+  // Path p sends every PATHS-th packet, and only its last packet is SACKed. A distance of PATHS * m declares the
+  // packets m or more steps below that one, and PATHS * m + 1 those m + 1 or more steps below, so each path loses
+  // its own number of packets.
+  task automatic case_loss_distance_each_path(int row);
+    int since;
+    int steps;
+    int expected;
+    bit [23:0] start;
+    bit [127:0] bitmap;
+    note($sformatf("each path's own loss distance, %0d paths, row %0d", PATHS, row));
+    start = 24'(600000 + 1000 * row);
+    steps = PATHS + 3;
+
+    // write a distance that reaches PATHS + 1 - p steps down, and read each back
+    for (int path = 0; path < PATHS; path++)
+      write_register(loss_distance_address(path), PATHS * (PATHS + 1 - path - path % 2) + path % 2);
+    for (int path = 0; path < PATHS; path++) check_register(loss_distance_address(path));
+
+    // the address after the last distance is unmapped
+    check_register(loss_distance_address(PATHS));
+    write_register(loss_distance_address(PATHS), 32'h0000_0001);
+    for (int path = 0; path < PATHS; path++) check_register(loss_distance_address(path));
+
+    // send the paths in turn and SACK the last packet of each
+    void'(open_row(row, start, 0));
+    for (int offset = 1; offset < PATHS * steps; offset++) void'(send_new(row, path_of(offset)));
+    settle();
+    since = edge_number;
+    bitmap = sack_bits(start, start + PATHS * (steps - 1), start + PATHS * steps - 1);
+    void'(send_ack(row, start, start, bitmap));
+    drain();
+    expected = 0;
+    for (int path = 0; path < PATHS; path++) expected += 2 + path;
+    if (descriptors_since(row, since) != expected)
+      fail($sformatf("loss distance of each path: %0d descriptors, expected %0d", descriptors_since(row, since),
+                     expected));
+
+    // move the base one step and reach one step further, with no SACK, so that only the stored maxima declare
+    for (int path = 0; path < PATHS; path++)
+      write_register(loss_distance_address(path),
+                     (PATHS - path - path % 2 == 0) ? 0 : PATHS * (PATHS - path - path % 2) + path % 2);
+    since = edge_number;
+    void'(send_ack(row, start + PATHS, start + PATHS, '0));
+    drain();
+    if (descriptors_since(row, since) != PATHS)
+      fail($sformatf("loss distance of each path: %0d descriptors from the stored maxima, expected %0d",
+                     descriptors_since(row, since), PATHS));
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    set_loss_distances(8);
+  endtask
+
   // the last response stays on reg_rdata and reg_err between accesses, and a register reset clears it
   task automatic case_response_held_between_accesses();
     bit [31:0] value;
@@ -2310,6 +2405,17 @@ module tx_scoreboard_tb;
     case_tag_forward(15, 51, upper_path(2), upper_path(3));
     case_tag_forward(16, 100, upper_path(1), upper_path(0));
     case_tag_forward(17, 100, upper_path(2), upper_path(3));
+    if (PATHS > 4) begin
+      case_tag_forward(26, 51, 5, 1);
+      case_tag_forward(27, 100, 6, 2);
+    end
+    note("phase: paths whose tags differ in one bit");
+    case_paths_one_tag_bit_apart(28, upper_path(0), upper_path(1));
+    case_paths_one_tag_bit_apart(29, upper_path(3), upper_path(1));
+    if (PATHS > 4) begin
+      case_paths_one_tag_bit_apart(30, 0, 4);
+      case_paths_one_tag_bit_apart(31, 3'(PATHS - 1), 3'(PATHS - 5));
+    end
     note("phase: random SACK patterns, loss distances 1, 2, 3, 5, 8, 0, 16 and 100");
     write_register(loss_distance_address(0), 1);
     write_register(loss_distance_address(1), 2);
@@ -2377,6 +2483,9 @@ module tx_scoreboard_tb;
     write_register(ADDRESS_SLICE, 0);
     write_register(ADDRESS_WINDOW_LIMIT, 128);
     set_loss_distances(8);
+
+    note("phase: loss distance of each path");
+    case_loss_distance_each_path(20);
 
     case_response_held_between_accesses();
 
