@@ -1964,6 +1964,103 @@ module tx_scoreboard_tb;
     write_register(loss_distance_address(1), 8);
   endtask
 
+  // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
+  // The backlog takes off only the descriptors that are picked, so every cancelled vector stays in it until the
+  // buffer empties. The head's 120 descriptors, the cancelled ones and one for each small vector behind the head run
+  // the count past 2,048 and then, one pick a cycle, down through 2,048 + 7 to 2,048 while the head still has some 40
+  // descriptors to pick and seven small vectors fill the buffer behind it. A count that wrapped would read short
+  // there and pass the acknowledgments still waiting, whose vectors would find no free entry.
+  task automatic case_cancelled_backlog(int first_row, int cancelled, int small_rows, int reopen_gap);
+    int longest;
+    int long_sizes[$];
+    int lost[ROWS];
+    bit [23:0] start[ROWS];
+    bit [2:0] path[ROWS];
+    int last_row;
+    int first_small;
+    int head_row;
+    int since;
+    int ack_id;
+    int small_ids[$];
+    int low_before;
+    int low;
+    int beside_head;
+    int head_done;
+    note($sformatf("%0d descriptors cancelled behind a live vector, rows %0d on", cancelled, first_row));
+
+    // split the cancelled descriptors into vectors as long as a window allows
+    head_row = first_row;
+    longest = 128;
+    for (int path = 4; path < 8; path++)
+      if (128 - model.loss_distance[path_of(path)] < longest) longest = 128 - model.loss_distance[path_of(path)];
+    for (int left = cancelled; left > 0; left -= longest) long_sizes.push_back((left < longest) ? left : longest);
+    first_small = first_row + 1 + long_sizes.size();
+    last_row = first_small + small_rows - 1;
+
+    // fill each window so that a SACK of its last packet declares the wanted number of losses
+    for (int row = first_row; row <= last_row; row++) begin
+      path[row] = path_of(4 + row % 4);
+      if (row == head_row) lost[row] = longest;
+      else if (row < first_small) lost[row] = long_sizes[row - first_row - 1];
+      else lost[row] = 1;
+      start[row] = 24'(600000 + 1000 * row);
+      void'(open_row(row, start[row], path[row]));
+      void'(send_burst(row, lost[row] + model.loss_distance[path[row]] - 1, path[row]));
+    end
+    settle();
+
+    // acknowledge the head, then each long vector and open its row again once the vector has joined the buffer
+    rtx_hold = 0;
+    wupd_hold = 0;
+    rtx_ready_per_mille = 1000;
+    wupd_ready_per_mille = 1000;
+    since = edge_number;
+    for (int row = first_row; row <= last_row; row++) begin
+      bit [23:0] last;
+      last = planned_next[row] - 1;
+      ack_id = send_ack(row, start[row], start[row], sack_bits(start[row], last, last), -1);
+      if (row != head_row && row < first_small) void'(open_row(row, start[row] + 500, path[row], ack_id, reopen_gap));
+      if (row >= first_small) small_ids.push_back(ack_id);
+    end
+
+    // count the small vectors that joined the buffer beside the head
+    // A vector joins six edges after its handshake. With both outputs ready the descriptor queue stays empty, and the
+    // head keeps its entry until its last pick, two edges before its last descriptor is taken. A small vector
+    // accepted 12 edges or more before that has shared the buffer of eight vectors with the head, so at most seven can.
+    low_before = ack_ready_low;
+    head_done = -1;
+    for (int waited = 0; waited < 2000 && (head_done < 0 || !accepted(small_ids[small_ids.size() - 1])); waited++) begin
+      wait_edges(1);
+      if (head_done < 0 && descriptors_seen(head_row, start[head_row] + 24'(lost[head_row] - 1), since) > 0)
+        head_done = edge_number;
+    end
+    low = ack_ready_low - low_before;
+    beside_head = 0;
+    foreach (small_ids[index])
+      if (accepted(small_ids[index]) && head_done >= 0 && accept_edge[small_ids[index]] <= head_done - 12)
+        beside_head++;
+    note($sformatf("head done at edge %0d, %0d of %0d small vectors accepted beside it, ack_ready low in %0d cycles",
+                   head_done, beside_head, small_rows, low));
+    if (beside_head > 7)
+      fail($sformatf("cancelled backlog: %0d small vectors accepted while the head held its entry, room for 7",
+                     beside_head));
+    drain();
+
+    // every live descriptor once, none of a cancelled vector
+    for (int offset = 0; offset < lost[head_row]; offset++)
+      expect_descriptors("cancelled backlog", head_row, start[head_row] + 24'(offset), since, 1);
+    for (int row = first_small; row <= last_row; row++)
+      expect_descriptors("cancelled backlog", row, start[row], since, 1);
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] > head_row &&
+          descriptor_log[index].word[6:0] < first_small)
+        fail({"cancelled backlog: cancelled ", describe_descriptor(descriptor_log[index].word)});
+
+    // close the windows
+    for (int row = first_row; row <= last_row; row++) void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+  endtask
+
   // a new packet and the acknowledgment that covers it, accepted at one edge
   // The older packets use the path whose low tag bit differs, so a stale low bit moves the maximum onto them.
   task automatic case_tag_forward(int row, bit [6:0] slot, bit [2:0] path);
@@ -2338,6 +2435,8 @@ module tx_scoreboard_tb;
     case_every_row();
     note("phase: one connection fills the descriptor queue");
     case_full_descriptor_queue(3);
+    note("phase: cancelled vectors past the range of the backlog count");
+    case_cancelled_backlog(0, 2000, 16, 8);
     note("phase: losses waiting in the scanner at the credit limit, both outputs ready");
     case_loss_backlog(100, 10, 0);
     case_loss_backlog(101, 11, 1);
