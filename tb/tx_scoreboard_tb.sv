@@ -1874,14 +1874,15 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
-  // path 1 of one connection drops a stretch of packets while every arrival is acknowledged in its own cycle
-  // With loss distance 3, the acknowledgment of the first path 1 packet after the stretch declares every dropped
+  // the second of two paths (1 unless told) drops a stretch of packets while every arrival is acknowledged in its own
+  // cycle
+  // With loss distance 3, the acknowledgment of the first packet on that path after the stretch declares every dropped
   // packet but the last (stretch - 1 of them), and the one two cycles later declares the last. The scanner picks one
   // descriptor a cycle from the edge at which a vector arrives, so stretch - 3 still wait when the second loss is at
   // A5. A stretch of 10 leaves 7, the most that the credit must pass. A stretch of 11 leaves 8, and the plain credit
   // then fails in that cycle alone: in the next one ack_ready is already low, which the credit counts, and from the
   // one after that at most 7 wait. ack_ready is then low for exactly one cycle.
-  task automatic case_loss_backlog(int row, int stretch, int stall_cycles);
+  task automatic case_loss_backlog(int row, int stretch, int stall_cycles, int first_path = 0);
     bit [23:0] start;
     bit [127:0] received;
     int first_dropped;
@@ -1896,16 +1897,17 @@ module tx_scoreboard_tb;
     int seen;
     bit [23:0] previous;
     word_t update;
-    note($sformatf("%0d losses in a row on path 1 under back-to-back acknowledgments, row %0d", stretch, row));
+    note($sformatf("%0d losses in a row on path %0d under back-to-back acknowledgments, row %0d", stretch,
+                   path_of(first_path + 1), row));
     start = 24'(400000 + 1000 * row);
     first_dropped = 15;
     last_offset = first_dropped + 2 * stretch + 24;
-    write_register(loss_distance_address(0), 3);
-    write_register(loss_distance_address(1), 3);
+    write_register(loss_distance_address(path_of(first_path)), 3);
+    write_register(loss_distance_address(path_of(first_path + 1)), 3);
 
-    // send even offsets on path 0 and odd ones on path 1
-    void'(open_row(row, start, 0));
-    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(offset % 2)));
+    // send even offsets on the first path and odd ones on the next
+    void'(open_row(row, start, path_of(first_path)));
+    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(first_path + offset % 2)));
     settle();
 
     // acknowledge every arrival, with the odd offsets of the stretch lost
@@ -1960,8 +1962,104 @@ module tx_scoreboard_tb;
     drain();
     update = last_update(row);
     if (update[33:10] != planned_next[row] || !update[37]) fail("loss backlog: the last window update is not empty");
-    write_register(loss_distance_address(0), 8);
-    write_register(loss_distance_address(1), 8);
+    write_register(loss_distance_address(path_of(first_path)), 8);
+    write_register(loss_distance_address(path_of(first_path + 1)), 8);
+  endtask
+
+  // packets sprayed over four paths, a stretch of them dropped, and one acknowledgment that covers the next packet of
+  // every path
+  // With loss distance 3, that acknowledgment declares the whole stretch of 4 * per_path packets in one vector. One
+  // more packet is dropped after it, on path 4 + spacing % 4, and the acknowledgment that declares it comes spacing
+  // cycles after the first. The vector loses one descriptor a cycle from its arrival, so the later loss joins
+  // at a backlog of 4 * per_path - spacing: 7 is the edge of the credit, and 8 gives one cycle of ack_ready low.
+  task automatic case_multipath_backlog(int row, int per_path, int spacing, int stall_cycles);
+    bit [23:0] start;
+    bit [127:0] received;
+    int first_dropped;
+    int first_after;
+    int late_dropped;
+    int last_offset;
+    int cumulative;
+    int since;
+    int first_id;
+    int last_id;
+    int acks;
+    int low_before;
+    int low;
+    int seen;
+    bit [23:0] previous;
+    word_t update;
+    note($sformatf("%0d losses over paths %0d to %0d in one acknowledgment, one more %0d cycles later, row %0d",
+                   4 * per_path, path_of(4), path_of(7), spacing, row));
+    start = 24'(500000 + 1000 * row);
+    first_dropped = 16;
+    first_after = first_dropped + 4 * per_path;
+    late_dropped = first_after + spacing;
+    last_offset = late_dropped + 24;
+    for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 3);
+
+    // send offset o on path 4 + o % 4
+    void'(open_row(row, start, path_of(4)));
+    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(4 + offset % 4)));
+    settle();
+
+    // acknowledge every arrival, the four after the stretch together
+    rtx_hold = 0;
+    wupd_hold = 0;
+    rtx_ready_per_mille = 1000;
+    wupd_ready_per_mille = 1000;
+    since = edge_number;
+    received = '0;
+    cumulative = 0;
+    first_id = -1;
+    acks = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      if ((offset >= first_dropped && offset < first_after) || offset == late_dropped) continue;
+      received[offset] = 1;
+      while (received[cumulative]) cumulative++;
+      if (offset >= first_after && offset < first_after + 3) continue;
+      last_id = send_ack(row, start + 24'(cumulative), start + 24'(cumulative), received >> cumulative);
+      if (first_id < 0) first_id = last_id;
+      acks++;
+    end
+
+    // count the cycles in which ack_ready was low until the last handshake
+    low_before = ack_ready_low;
+    wait_accepted(first_id);
+    wait_accepted(last_id);
+    low = ack_ready_low - low_before;
+    note($sformatf("%0d acknowledgments in %0d cycles, ack_ready low in %0d", acks,
+                   accept_edge[last_id] - accept_edge[first_id] + 1, low));
+    if (stall_cycles == 0 && low != 0)
+      fail($sformatf("multipath backlog: ack_ready low in %0d cycles at spacing %0d", low, spacing));
+    if (stall_cycles > 0 && (low < 1 || low > stall_cycles))
+      fail($sformatf("multipath backlog: ack_ready low in %0d cycles at spacing %0d, expected 1 to %0d", low, spacing,
+                     stall_cycles));
+    drain();
+
+    // every dropped packet once, oldest first
+    for (int offset = first_dropped; offset < first_after; offset++)
+      expect_descriptors("multipath backlog", row, start + 24'(offset), since, 1);
+    expect_descriptors("multipath backlog", row, start + 24'(late_dropped), since, 1);
+    seen = 0;
+    foreach (descriptor_log[index]) begin
+      if (descriptor_log[index].edge_number < since || descriptor_log[index].word[6:0] != row) continue;
+      if (seen > 0 && (distance(descriptor_log[index].word[33:10], previous) == 0 ||
+                       distance(descriptor_log[index].word[33:10], previous) >= 128))
+        fail("multipath backlog: descriptors out of PSN order");
+      previous = descriptor_log[index].word[33:10];
+      seen++;
+    end
+    if (seen != 4 * per_path + 1)
+      fail($sformatf("multipath backlog: %0d descriptors, expected %0d", seen, 4 * per_path + 1));
+
+    // close the window
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    update = last_update(row);
+    if (update[33:10] != planned_next[row] || !update[37])
+      fail("multipath backlog: the last window update is not empty");
+    for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 8);
   endtask
 
   // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
@@ -2440,6 +2538,11 @@ module tx_scoreboard_tb;
     note("phase: losses waiting in the scanner at the credit limit, both outputs ready");
     case_loss_backlog(100, 10, 0);
     case_loss_backlog(101, 11, 1);
+    note("phase: the same on paths 6 and 7, and one acknowledgment declaring losses on paths 4 to 7");
+    case_loss_backlog(102, 10, 0, 6);
+    case_loss_backlog(103, 11, 1, 6);
+    case_multipath_backlog(104, 3, 5, 0);
+    case_multipath_backlog(105, 3, 4, 1);
   endtask
 
   task automatic run_registers();
