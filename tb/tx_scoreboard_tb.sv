@@ -1892,14 +1892,15 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
-  // one of two paths of a connection drops a stretch of packets while every arrival is acknowledged in its own cycle
-  // With loss distance 3, the acknowledgment of that path's first packet after the stretch declares every dropped
+  // the second of two paths (1 unless told) drops a stretch of packets while every arrival is acknowledged in its own
+  // cycle
+  // With loss distance 3, the acknowledgment of the first packet on that path after the stretch declares every dropped
   // packet but the last (stretch - 1 of them), and the one two cycles later declares the last. The scanner picks one
   // descriptor a cycle from the edge at which a vector arrives, so stretch - 3 still wait when the second loss is at
   // A5. A stretch of 10 leaves 7, the most that the credit must pass. A stretch of 11 leaves 8, and the plain credit
   // then fails in that cycle alone: in the next one ack_ready is already low, which the credit counts, and from the
   // one after that at most 7 wait. ack_ready is then low for exactly one cycle.
-  task automatic case_loss_backlog(int row, int stretch, int stall_cycles);
+  task automatic case_loss_backlog(int row, int stretch, int stall_cycles, int first_path = 0);
     bit [23:0] start;
     bit [127:0] received;
     int first_dropped;
@@ -1915,16 +1916,16 @@ module tx_scoreboard_tb;
     bit [23:0] previous;
     word_t update;
     note($sformatf("%0d losses in a row on path %0d under back-to-back acknowledgments, row %0d", stretch,
-                   upper_path(1), row));
+                   path_of(first_path + 1), row));
     start = 24'(400000 + 1000 * row);
     first_dropped = 15;
     last_offset = first_dropped + 2 * stretch + 24;
-    write_register(loss_distance_address(upper_path(0)), 3);
-    write_register(loss_distance_address(upper_path(1)), 3);
+    write_register(loss_distance_address(path_of(first_path)), 3);
+    write_register(loss_distance_address(path_of(first_path + 1)), 3);
 
-    // send even offsets on one path and odd ones on the next
-    void'(open_row(row, start, upper_path(0)));
-    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, upper_path(offset % 2)));
+    // send even offsets on the first path and odd ones on the next
+    void'(open_row(row, start, path_of(first_path)));
+    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(first_path + offset % 2)));
     settle();
 
     // acknowledge every arrival, with the odd offsets of the stretch lost
@@ -1979,8 +1980,201 @@ module tx_scoreboard_tb;
     drain();
     update = last_update(row);
     if (update[33:10] != planned_next[row] || !update[37]) fail("loss backlog: the last window update is not empty");
-    write_register(loss_distance_address(upper_path(0)), 8);
-    write_register(loss_distance_address(upper_path(1)), 8);
+    write_register(loss_distance_address(path_of(first_path)), 8);
+    write_register(loss_distance_address(path_of(first_path + 1)), 8);
+  endtask
+
+  // packets sprayed over four paths, a stretch of them dropped, and one acknowledgment that covers the next packet of
+  // every path
+  // With loss distance 3, that acknowledgment declares the whole stretch of 4 * per_path packets in one vector. One
+  // more packet is dropped after it, on path 4 + spacing % 4, and the acknowledgment that declares it comes spacing
+  // cycles after the first. The vector loses one descriptor a cycle from its arrival, so the later loss joins
+  // at a backlog of 4 * per_path - spacing: 7 is the edge of the credit, and 8 gives one cycle of ack_ready low.
+  task automatic case_multipath_backlog(int row, int per_path, int spacing, int stall_cycles);
+    bit [23:0] start;
+    bit [127:0] received;
+    int first_dropped;
+    int first_after;
+    int late_dropped;
+    int last_offset;
+    int cumulative;
+    int since;
+    int first_id;
+    int last_id;
+    int acks;
+    int low_before;
+    int low;
+    int seen;
+    bit [23:0] previous;
+    word_t update;
+    note($sformatf("%0d losses over paths %0d to %0d in one acknowledgment, one more %0d cycles later, row %0d",
+                   4 * per_path, path_of(4), path_of(7), spacing, row));
+    start = 24'(500000 + 1000 * row);
+    first_dropped = 16;
+    first_after = first_dropped + 4 * per_path;
+    late_dropped = first_after + spacing;
+    last_offset = late_dropped + 24;
+    for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 3);
+
+    // send offset o on path 4 + o % 4
+    void'(open_row(row, start, path_of(4)));
+    for (int offset = 1; offset <= last_offset; offset++) void'(send_new(row, path_of(4 + offset % 4)));
+    settle();
+
+    // acknowledge every arrival, the four after the stretch together
+    rtx_hold = 0;
+    wupd_hold = 0;
+    rtx_ready_per_mille = 1000;
+    wupd_ready_per_mille = 1000;
+    since = edge_number;
+    received = '0;
+    cumulative = 0;
+    first_id = -1;
+    acks = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      if ((offset >= first_dropped && offset < first_after) || offset == late_dropped) continue;
+      received[offset] = 1;
+      while (received[cumulative]) cumulative++;
+      if (offset >= first_after && offset < first_after + 3) continue;
+      last_id = send_ack(row, start + 24'(cumulative), start + 24'(cumulative), received >> cumulative);
+      if (first_id < 0) first_id = last_id;
+      acks++;
+    end
+
+    // count the cycles in which ack_ready was low until the last handshake
+    low_before = ack_ready_low;
+    wait_accepted(first_id);
+    wait_accepted(last_id);
+    low = ack_ready_low - low_before;
+    note($sformatf("%0d acknowledgments in %0d cycles, ack_ready low in %0d", acks,
+                   accept_edge[last_id] - accept_edge[first_id] + 1, low));
+    if (stall_cycles == 0 && low != 0)
+      fail($sformatf("multipath backlog: ack_ready low in %0d cycles at spacing %0d", low, spacing));
+    if (stall_cycles > 0 && (low < 1 || low > stall_cycles))
+      fail($sformatf("multipath backlog: ack_ready low in %0d cycles at spacing %0d, expected 1 to %0d", low, spacing,
+                     stall_cycles));
+    drain();
+
+    // every dropped packet once, oldest first
+    for (int offset = first_dropped; offset < first_after; offset++)
+      expect_descriptors("multipath backlog", row, start + 24'(offset), since, 1);
+    expect_descriptors("multipath backlog", row, start + 24'(late_dropped), since, 1);
+    seen = 0;
+    foreach (descriptor_log[index]) begin
+      if (descriptor_log[index].edge_number < since || descriptor_log[index].word[6:0] != row) continue;
+      if (seen > 0 && (distance(descriptor_log[index].word[33:10], previous) == 0 ||
+                       distance(descriptor_log[index].word[33:10], previous) >= 128))
+        fail("multipath backlog: descriptors out of PSN order");
+      previous = descriptor_log[index].word[33:10];
+      seen++;
+    end
+    if (seen != 4 * per_path + 1)
+      fail($sformatf("multipath backlog: %0d descriptors, expected %0d", seen, 4 * per_path + 1));
+
+    // close the window
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    update = last_update(row);
+    if (update[33:10] != planned_next[row] || !update[37])
+      fail("multipath backlog: the last window update is not empty");
+    for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 8);
+  endtask
+
+  // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
+  // The backlog takes off only the descriptors that are picked, so every cancelled vector stays in it until the
+  // buffer empties. The head's 120 descriptors, the cancelled ones and one for each small vector behind the head run
+  // the count past 2,048 and then, one pick a cycle, down through 2,048 + 7 to 2,048 while the head still has some 40
+  // descriptors to pick and seven small vectors fill the buffer behind it. A count that wrapped would read short
+  // there and pass the acknowledgments still waiting, whose vectors would find no free entry.
+  task automatic case_cancelled_backlog(int first_row, int cancelled, int small_rows, int reopen_gap);
+    int longest;
+    int long_sizes[$];
+    int lost[ROWS];
+    bit [23:0] start[ROWS];
+    bit [2:0] path[ROWS];
+    int last_row;
+    int first_small;
+    int head_row;
+    int since;
+    int ack_id;
+    int small_ids[$];
+    int low_before;
+    int low;
+    int beside_head;
+    int head_done;
+    note($sformatf("%0d descriptors cancelled behind a live vector, rows %0d on", cancelled, first_row));
+
+    // split the cancelled descriptors into vectors as long as a window allows
+    head_row = first_row;
+    longest = 128;
+    for (int path = 4; path < 8; path++)
+      if (128 - model.loss_distance[path_of(path)] < longest) longest = 128 - model.loss_distance[path_of(path)];
+    for (int left = cancelled; left > 0; left -= longest) long_sizes.push_back((left < longest) ? left : longest);
+    first_small = first_row + 1 + long_sizes.size();
+    last_row = first_small + small_rows - 1;
+
+    // fill each window so that a SACK of its last packet declares the wanted number of losses
+    for (int row = first_row; row <= last_row; row++) begin
+      path[row] = path_of(4 + row % 4);
+      if (row == head_row) lost[row] = longest;
+      else if (row < first_small) lost[row] = long_sizes[row - first_row - 1];
+      else lost[row] = 1;
+      start[row] = 24'(600000 + 1000 * row);
+      void'(open_row(row, start[row], path[row]));
+      void'(send_burst(row, lost[row] + model.loss_distance[path[row]] - 1, path[row]));
+    end
+    settle();
+
+    // acknowledge the head, then each long vector and open its row again once the vector has joined the buffer
+    rtx_hold = 0;
+    wupd_hold = 0;
+    rtx_ready_per_mille = 1000;
+    wupd_ready_per_mille = 1000;
+    since = edge_number;
+    for (int row = first_row; row <= last_row; row++) begin
+      bit [23:0] last;
+      last = planned_next[row] - 1;
+      ack_id = send_ack(row, start[row], start[row], sack_bits(start[row], last, last), -1);
+      if (row != head_row && row < first_small) void'(open_row(row, start[row] + 500, path[row], ack_id, reopen_gap));
+      if (row >= first_small) small_ids.push_back(ack_id);
+    end
+
+    // count the small vectors that joined the buffer beside the head
+    // A vector joins six edges after its handshake. With both outputs ready the descriptor queue stays empty, and the
+    // head keeps its entry until its last pick, two edges before its last descriptor is taken. A small vector
+    // accepted 12 edges or more before that has shared the buffer of eight vectors with the head, so at most seven can.
+    low_before = ack_ready_low;
+    head_done = -1;
+    for (int waited = 0; waited < 2000 && (head_done < 0 || !accepted(small_ids[small_ids.size() - 1])); waited++) begin
+      wait_edges(1);
+      if (head_done < 0 && descriptors_seen(head_row, start[head_row] + 24'(lost[head_row] - 1), since) > 0)
+        head_done = edge_number;
+    end
+    low = ack_ready_low - low_before;
+    beside_head = 0;
+    foreach (small_ids[index])
+      if (accepted(small_ids[index]) && head_done >= 0 && accept_edge[small_ids[index]] <= head_done - 12)
+        beside_head++;
+    note($sformatf("head done at edge %0d, %0d of %0d small vectors accepted beside it, ack_ready low in %0d cycles",
+                   head_done, beside_head, small_rows, low));
+    if (beside_head > 7)
+      fail($sformatf("cancelled backlog: %0d small vectors accepted while the head held its entry, room for 7",
+                     beside_head));
+    drain();
+
+    // every live descriptor once, none of a cancelled vector
+    for (int offset = 0; offset < lost[head_row]; offset++)
+      expect_descriptors("cancelled backlog", head_row, start[head_row] + 24'(offset), since, 1);
+    for (int row = first_small; row <= last_row; row++)
+      expect_descriptors("cancelled backlog", row, start[row], since, 1);
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] > head_row &&
+          descriptor_log[index].word[6:0] < first_small)
+        fail({"cancelled backlog: cancelled ", describe_descriptor(descriptor_log[index].word)});
+
+    // close the windows
+    for (int row = first_row; row <= last_row; row++) void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
   endtask
 
   // a new packet and the acknowledgment that covers it, accepted at one edge
@@ -2454,9 +2648,16 @@ module tx_scoreboard_tb;
     case_every_row();
     note("phase: one connection fills the descriptor queue");
     case_full_descriptor_queue(3);
+    note("phase: cancelled vectors past the range of the backlog count");
+    case_cancelled_backlog(0, 2000, 16, 8);
     note("phase: losses waiting in the scanner at the credit limit, both outputs ready");
     case_loss_backlog(100, 10, 0);
     case_loss_backlog(101, 11, 1);
+    note("phase: the same on paths 6 and 7, and one acknowledgment declaring losses on paths 4 to 7");
+    case_loss_backlog(102, 10, 0, 6);
+    case_loss_backlog(103, 11, 1, 6);
+    case_multipath_backlog(104, 3, 5, 0);
+    case_multipath_backlog(105, 3, 4, 1);
   endtask
 
   task automatic run_registers();
