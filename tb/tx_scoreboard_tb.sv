@@ -2065,7 +2065,7 @@ module tx_scoreboard_tb;
   // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
   // The backlog takes off only the descriptors that are picked, so every cancelled vector stays in it until the
   // buffer empties. The head's 120 descriptors, the cancelled ones and one for each small vector behind the head run
-  // the count past 2,048 and then, one pick a cycle, down through 2,048 + 7 to 2,048 while the head still has some 40
+  // the count past 2,048 and then, one pick a cycle, down through 2,048 + 7 to 2,048 while the head still has about 50
   // descriptors to pick and seven small vectors fill the buffer behind it. A count that wrapped would read short
   // there and pass the acknowledgments still waiting, whose vectors would find no free entry.
   task automatic case_cancelled_backlog(int first_row, int cancelled, int small_rows, int reopen_gap);
