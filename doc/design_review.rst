@@ -154,7 +154,7 @@ plan's Outputs, Credits, Sessions and Pipeline sections by a reader who had not 
        400 cycles. The 11-bit backlog wraps, reads 7 while the buffer is full, and eight vectors are refused.
      - serious
      - A carry out of the backlog holds it long until the buffer empties.
-     - the review's bench, which reads the scanner's state; not in the listed bench (see the README)
+     - ``backpressure``: ``case_cancelled_backlog``, judged at the ports, which fails when the hold is removed
    * - D2
      - The pick fed the backlog adder's carry, and the new compare ran 242 ps short in synthesis before repair.
      - minor
@@ -165,7 +165,7 @@ plan's Outputs, Credits, Sessions and Pipeline sections by a reader who had not 
        backlog of 7.
      - minor
      - The plan states the envelope by the backlog after a vector joins, 7 or less.
-     - ``backpressure``: ``case_loss_backlog`` at the edge and one packet beyond
+     - ``backpressure``: ``case_loss_backlog`` and ``case_multipath_backlog`` at the edge and one packet beyond
    * - D4
      - The plan said that descriptors wait in the queue only while ``rtx_ready`` is low. The queue drains only in
        cycles without a pick.

@@ -64,10 +64,17 @@ The sweeps run the bench's ``same_conn`` and ``workload`` runs with other seeds,
    * - with the count held past its range (``make sweep`` at commit ``437ed2c``)
      - 0 of 100, worst 1.000
      - 0 of 100, worst 1.000
+   * - eight paths (``make VARIANT=8path sweep`` at commit ``c891672``)
+     - 0 of 100, worst 1.000
+     - 0 of 100, worst 1.000
 
 The sweep's bad case removes the backlog term from the credit, and the sweep then fails on exactly the seeds listed
-for the RTL before the change. The other runs of the bench pass unchanged on the new RTL, with the latency to the first
-descriptor still 8 cycles.
+for the RTL before the change. The other runs of the bench pass unchanged on the new RTL, with the latency to the
+first descriptor still 8 cycles.
+
+At eight paths these two runs still send on paths 0 to 3 (``workload``) and 0 and 1 (``same_conn``), as in the listed
+bench. A bench changed for the trial to spread both runs over all eight paths, with loss distance 3 on each, also gave
+no stall in 100 seeds of each, worst 1.000. That change was not kept.
 
 Review
 ------
@@ -85,3 +92,47 @@ After the change the worst setup path at SS ran from ``wupd_ready`` into the win
 clock is taken above the leaves, at +56.9 ps against +63.0 ps at the first pass. The flow now repairs setup to an 80 ps
 margin (commit ``5dd86bc``), and the final layout has +108.9 ps at SS and +7.7 ps of hold at FF (run record Worst
 paths of the final layout).
+
+Review case D1 at the ports
+---------------------------
+
+The listed bench drives the review's case in ``backpressure`` (``case_cancelled_backlog``, commit ``5458874``). One
+live vector of 120 descriptors is acknowledged first, then 17 long vectors whose rows are opened again once each has
+joined the scanner (2,000 cancelled descriptors), then 16 vectors of one descriptor each. The count passes 2,048 and
+comes back down, one pick a cycle, through 2,048 + 7 while the head still has about 50 descriptors to pick and seven
+small vectors fill the buffer behind it. The case is judged at the ports only: every owed descriptor once and in order,
+none of a cancelled vector, and no more than seven small vectors accepted while the head holds its entry.
+
+For the trial the hold was removed from the scanner (the carry no longer sets it), and the patch was not kept. The
+count then reads 7 at edge 7490, ``ack_ready`` rises, and the nine acknowledgments still waiting are taken in nine
+cycles, so nine vectors arrive at a full buffer:
+
+.. code-block:: text
+
+   head done at edge 7540, 16 of 16 small vectors accepted beside it, ack_ready low in 84 cycles
+   BENCH FAIL backpressure ... cancelled backlog: 16 small vectors accepted while the head held its entry, room for 7
+   BENCH FAIL backpressure ... outputs not drained: 9 descriptors and 0 window updates still expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - scanner
+     - small vectors beside the head
+     - ``ack_ready`` low
+     - descriptors missing
+     - ``backpressure``
+   * - count held (committed RTL), four and eight paths
+     - 7
+     - 102 cycles
+     - none
+     - PASS
+   * - hold removed, four and eight paths
+     - 16
+     - 84 cycles
+     - 9 (rows 25 to 33)
+     - FAIL
+
+The scanner's own assertion that no vector is refused stops the RTL run at the first refused vector. The lines above
+were read with the simulation told to go on past it, so that only the bench's checks at the ports judge, as in a
+netlist run. The case adds about 2,500 cycles to ``backpressure`` and 80 ms in Verilator, and the bench's twelve runs
+took 3.4 s at four paths and 5.6 s at eight.
