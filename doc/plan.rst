@@ -175,6 +175,17 @@ every packet for a stretch, as long as no further loss joins while more than 8 -
 the size of the next vector. A loss beyond that envelope makes ``ack_ready`` fall, for one cycle in the usual case,
 until the backlog is short again or the plain credit is met.
 
+At eight paths the rule is the same in descriptors, since the scanner buffer, its backlog count, the credit and the
+pipeline do not depend on the number of paths. What changes is how many losses one vector can carry. An
+acknowledgment moves the maximum of every path whose packets it newly covers, up to eight, and every loss that it
+declares on any of them joins as one vector, so n counts the descriptors of all paths together. One lost packet on each
+of eight paths, declared by one acknowledgment, is a vector of 8, which joins without a stall only at a backlog of 0,
+where the same event at four paths brings 4 and may join at a backlog of 4. Losses that successive acknowledgments
+declare one path at a time arrive as separate vectors, and each must leave a backlog of 7 or less. For example, with
+loss distance 3, twelve packets dropped in a row over paths 4 to 7 and declared by one acknowledgment, followed by one
+more loss 5 cycles later, leave a backlog of 7 and no stall, and 4 cycles later a backlog of 8 and one cycle of
+``ack_ready`` low.
+
 The queue fills only while ``rtx_ready`` is low, but it drains only in cycles in which the scanner picks nothing, since
 with ``rtx_ready`` high it takes in one pick and gives out one word a cycle. After a long hold of ``rtx_ready`` the
 credit therefore stays on the plain rule until the queue is back to 23 words or fewer.

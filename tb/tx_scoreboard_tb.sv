@@ -1804,6 +1804,52 @@ module tx_scoreboard_tb;
     end
   endtask
 
+  // one path's maximum walks through the slots of one parity, one acknowledgment a cycle
+  // A full window is sent on one path from slot 0. Acknowledgments for every other slot follow back to back, with the
+  // cumulative PSN held at the base, so the slots between them stay unacknowledged. With loss distance 3 each
+  // acknowledgment of slot k from 3 on declares exactly slot k - 3, and every descriptor must come the same number of
+  // edges after its own acknowledgment. A limit or a maximum that is wrong at any slot moves a loss to a later
+  // acknowledgment and shows as a late descriptor. Odd acknowledgments declare the even slots, and even ones, after
+  // slot 0 is acknowledged cumulatively, the odd slots.
+  task automatic case_loss_walk(int row, bit [2:0] path, bit odd_acks);
+    bit [23:0] start;
+    int ack_id[int];
+    int since;
+    int expected;
+    int offset;
+    int latency;
+    note($sformatf("loss walk through the %s slots, row %0d, path %0d", odd_acks ? "even" : "odd", row, path));
+    start = 24'h300000 + 24'(row) * 24'h1000;
+    write_register(loss_distance_address(path), 3);
+    void'(open_row(row, start, path));
+    void'(send_burst(row, 127, path));
+    settle();
+    since = edge_number;
+    if (!odd_acks) void'(send_ack(row, start + 1, start + 1, '0));
+    for (int slot = odd_acks ? 1 : 2; slot < 128; slot += 2)
+      ack_id[slot] = send_ack(row, odd_acks ? start : start + 1, start + 24'(slot), 128'd1);
+    drain();
+    expected = -1;
+    foreach (descriptor_log[index]) begin
+      if (descriptor_log[index].edge_number < since || descriptor_log[index].word[6:0] != row) continue;
+      offset = int'(distance(descriptor_log[index].word[33:10], start));
+      if (!ack_id.exists(offset + 3)) begin
+        fail($sformatf("loss walk: descriptor for slot %0d, which no acknowledgment declares", offset));
+        continue;
+      end
+      latency = descriptor_log[index].edge_number - accept_edge[ack_id[offset + 3]];
+      if (expected < 0) expected = latency;
+      if (latency != expected)
+        fail($sformatf("loss walk: slot %0d declared %0d edges after its acknowledgment, the first %0d", offset,
+                       latency, expected));
+    end
+    for (int slot = odd_acks ? 0 : 1; slot < 125; slot += 2)
+      expect_descriptors("loss walk", row, start + 24'(slot), since, 1);
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    write_register(loss_distance_address(path), 8);
+  endtask
+
   // two neighbouring losses are the last of a vector, below a base slot where the window wraps
   task automatic case_adjacent_losses(int row, bit [23:0] start, int first_lost);
     int since;
@@ -2483,13 +2529,13 @@ module tx_scoreboard_tb;
     int send_low_before;
     int ack_low_before;
     int window;
-    note("phase: loss distance 3 on four paths");
-    for (int path = 0; path < 4; path++) write_register(loss_distance_address(path), 3);
+    note("phase: loss distance 3 on every path");
+    for (int path = 0; path < PATHS; path++) write_register(loss_distance_address(path), 3);
     engine.first_row = 0;
     engine.row_count = 64;
     engine.active_target = 8;
     engine.open_interval = 64;
-    engine.path_count = 4;
+    engine.path_count = PATHS;
     engine.loss_per_mille = 20;
     engine.window_cap = 100;
     note("phase: traffic starts, eight connections, opens every 64 cycles");
@@ -2568,6 +2614,11 @@ module tx_scoreboard_tb;
       case_full_window_pair(30 + spacing, spacing, 1);
     end
     case_full_window_pair(35, 1, 0);
+    note("phase: a loss walk through every slot of each path");
+    for (int path = 0; path < PATHS; path++) begin
+      case_loss_walk(50 + 2 * path, 3'(path), 1);
+      case_loss_walk(51 + 2 * path, 3'(path), 0);
+    end
     note("phase: loss vectors that end in neighbouring slots");
     case_adjacent_losses(36, 24'h02A07F, 111);
     case_adjacent_losses(37, 24'h031000, 40);
