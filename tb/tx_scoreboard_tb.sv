@@ -1496,6 +1496,36 @@ module tx_scoreboard_tb;
     drain();
   endtask
 
+  // the loss boundary of every path at every slot, as the base slot steps once round the slots
+  // Path p sends three packets at offsets 3p + 1 to 3p + 3 and only the last is SACKed. With loss distance 2 its
+  // reach ends at offset 3p + 2, so the packet below the boundary is lost and the one on it is not.
+  task automatic case_loss_boundary_sweep(int row);
+    int since;
+    bit [23:0] start;
+    bit [127:0] bitmap;
+    note($sformatf("loss boundary of %0d paths at every base slot, row %0d", PATHS, row));
+    set_loss_distances(2);
+    for (int first = 0; first < 128; first++) begin
+      start = {17'(24'h0A000 + first), 7'(first)};
+      void'(open_row(row, start, 0));
+      bitmap = '0;
+      for (int path = 0; path < PATHS; path++) begin
+        void'(send_burst(row, 3, 3'(path)));
+        bitmap[3 * path + 3] = 1'b1;
+      end
+      settle();
+      since = edge_number;
+      void'(send_ack(row, start, start, bitmap));
+      drain();
+      if (descriptors_since(row, since) != PATHS + 1)
+        fail($sformatf("loss boundary at base slot %0d: %0d descriptors, expected %0d", first,
+                       descriptors_since(row, since), PATHS + 1));
+      void'(send_ack(row, planned_next[row], planned_next[row], '0));
+      drain();
+    end
+    set_loss_distances(8);
+  endtask
+
   // random acknowledgments with reordering, holes and old cumulative PSNs
   task automatic case_random_sack_patterns(int first_row, int rows, int count, bit near_wrap);
     note($sformatf("random SACK patterns on rows %0d to %0d, %0d acknowledgments", first_row, first_row + rows - 1,
@@ -1890,6 +1920,78 @@ module tx_scoreboard_tb;
     for (int offset = 0; offset < 50; offset++) expect_descriptors("full queue", row, start + offset, since, 1);
     void'(send_ack(row, planned_next[row], planned_next[row], '0));
     drain();
+  endtask
+
+  // a reopen while the descriptor queue is full and the next descriptor of the row waits in the pick register
+  task automatic case_reopen_with_full_queue(int row);
+    int since;
+    bit [23:0] start;
+    note($sformatf("reopen with the descriptor queue full, row %0d", row));
+    start = 24'(160000 + 300 * row);
+    void'(open_row(row, start, upper_path(0)));
+    void'(send_burst(row, 60, upper_path(0)));
+    settle();
+    rtx_hold = 1;
+    rtx_release_id = -1;
+    void'(send_ack(row, start, start, sack_bits(start, start + 50, start + 60)));
+    wait_edges(80);
+    since = edge_number;
+    void'(open_row(row, start + 1000, upper_path(1), -1));
+    settle(4);
+    rtx_hold = 0;
+    drain();
+    if (descriptors_since(row, since) != 1)
+      fail($sformatf("reopen with a full queue: %0d descriptors of the old session came out, expected the one on offer",
+                     descriptors_since(row, since)));
+    void'(send_ack(row, start + 1001, start + 1001, '0));
+    drain();
+  endtask
+
+  // eight full windows lost while the descriptor output is held, so that the head and every stored vector of the
+  // scanner hold one
+  // A second call with the tags reversed stores the opposite tag bits at the same places, because seven stores bring
+  // the write pointer back to where it started.
+  task automatic case_stored_loss_vectors(int first_row, bit [6:0] first_slot, bit reversed);
+    int since;
+    bit [23:0] start;
+    bit [127:0] bitmap;
+    note($sformatf("eight full windows lost behind a held output, base slot %0d, tags %s, rows %0d to %0d",
+                   first_slot, reversed ? "reversed" : "in order", first_row, first_row + 7));
+    set_loss_distances(1);
+    for (int index = 0; index < 8; index++) begin
+      int row;
+      row = first_row + index;
+      start = {17'(24'h0B000 + 8 * first_slot + index), first_slot};
+      for (int offset = 0; offset < 128; offset++) begin
+        bit [2:0] path;
+        path = reversed ? 3'(PATHS - 1) - path_of(offset + index) : path_of(offset + index);
+        if (offset == 0) void'(open_row(row, start, path));
+        else void'(send_new(row, path));
+      end
+    end
+    settle();
+
+    // SACK the last eight packets of each window, which cover every path, while the output is held
+    since = edge_number;
+    rtx_hold = 1;
+    rtx_release_id = -1;
+    bitmap = '0;
+    for (int offset = 120; offset < 128; offset++) bitmap[offset] = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      start = {17'(24'h0B000 + 8 * first_slot + index), first_slot};
+      void'(send_ack(first_row + index, start, start, bitmap));
+    end
+    wait_edges(200);
+    rtx_hold = 0;
+    drain();
+    for (int index = 0; index < 8; index++) begin
+      if (descriptors_since(first_row + index, since) != 120)
+        fail($sformatf("stored loss vectors: row %0d gave %0d descriptors, expected 120", first_row + index,
+                       descriptors_since(first_row + index, since)));
+      void'(send_ack(first_row + index, planned_next[first_row + index], planned_next[first_row + index], '0));
+    end
+    drain();
+    set_loss_distances(8);
   endtask
 
   // one of two paths of a connection drops a stretch of packets while every arrival is acknowledged in its own cycle
@@ -2386,6 +2488,8 @@ module tx_scoreboard_tb;
     case_repeated_ack(42, 24'h0B006E, 127, 110, 118, 1);
     case_repeated_ack(43, 24'h0C0050, 40, 12, 20, 2);
     case_repeated_ack(44, 24'h0D006E, 127, 110, 118, 2);
+    note("phase: loss boundary of every path at every slot");
+    case_loss_boundary_sweep(45);
   endtask
 
   task automatic run_reorder();
@@ -2454,9 +2558,15 @@ module tx_scoreboard_tb;
     case_every_row();
     note("phase: one connection fills the descriptor queue");
     case_full_descriptor_queue(3);
+    case_reopen_with_full_queue(5);
     note("phase: losses waiting in the scanner at the credit limit, both outputs ready");
     case_loss_backlog(100, 10, 0);
     case_loss_backlog(101, 11, 1);
+    note("phase: every vector place of the scanner, with each tag bit both ways");
+    case_stored_loss_vectors(110, 0, 0);
+    case_stored_loss_vectors(110, 0, 1);
+    case_stored_loss_vectors(110, 64, 0);
+    case_stored_loss_vectors(110, 64, 1);
   endtask
 
   task automatic run_registers();
