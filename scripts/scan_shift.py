@@ -343,7 +343,10 @@ def apply_case(case_path, text, chains):
             raise CheckError(f"case: line not read: {line.strip()}")
     if not replacements or expected is None:
         raise CheckError(f"case: {case_path} needs an edit and a 'fails' line")
+    # An escaped name ends at white space, so one moved in front of a parenthesis keeps a space.
     for start, end, replacement in sorted(replacements, reverse=True):
+        if replacement.startswith("\\"):
+            replacement += " "
         text = text[:start] + replacement + text[end:]
     return text, expected
 
