@@ -611,8 +611,10 @@ Scan enable
 
 Timing repair after the scan enable tree is built takes some of its buffers out, because ``scan_en`` is constant in
 both modes, and hangs their loads on the buffer above. In the derivative that left 88 loads on one buffer and 0.40 ns
-of slew at SS on 169 enable pins. An ECO on the routed design (``flow/eco_enable.tcl``) splits every enable net of
-more than 24 loads again, and a clean build repeats it.
+of slew at SS on 169 enable pins. An ECO on the routed design (``flow/eco_derivative.tcl``) splits every enable net of
+more than 24 loads again, and a clean build repeats it. The same ECO repairs slew on the placement estimate, since hold
+repair after routing had put a small delay cell in front of the 64 write-data pins of ``u_tag2_lo`` (0.35 ns at SS,
+limit 0.32 ns).
 
 RTL freeze
 ~~~~~~~~~~

@@ -99,9 +99,9 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_STAMPS)/route.sha
 # ECO_EDITS names a script of edits (flow/eco_repair.tcl repairs timing), and the final stage
 # then starts from its result. The round times the design on the parasitics in ECO_SPEF_DIR
 # (SS.spef, FF.spef), by default those of the last sign-off run.
-# The derivative's enable tree is mended on the routed design, with no need of timing, so that a clean
-# build repeats it.
-ECO_EDITS ?= $(if $(VARIANT),flow/eco_enable.tcl)
+# The derivative's enable tree and slew are mended on the routed design, with no need of sign-off's
+# parasitics, so that a clean build repeats it.
+ECO_EDITS ?= $(if $(VARIANT),flow/eco_derivative.tcl)
 ECO_SPEF_DIR ?= $(if $(VARIANT),,$(SIGNOFF_OUT)/parasitics)
 FINAL_INPUT := $(if $(ECO_EDITS),$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb)
 

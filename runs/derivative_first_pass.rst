@@ -77,7 +77,7 @@ The first whole sign-off (below) failed ``electrical`` on 169 enable pins::
 
 The tree was built with 1,092 buffers, and timing repair after it removed 141 of them, since ``scan_en`` is constant in
 both modes, leaving 88 loads on one buffer. Marking the tree's buffers untouchable moved placement and broke the
-routing as above, so the tree is mended instead by an ECO on the routed design (``flow/eco_enable.tcl``, run by the
+routing as above, so the tree is mended instead by an ECO on the routed design (``flow/eco_derivative.tcl``, run by the
 flow's ECO stage in every build of the derivative). It added 98 buffers to 35 overloaded nets, and the ECO round's
 detailed route ended with no violation. Setup and hold in the flow's own final timing did not move.
 

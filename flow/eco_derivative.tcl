@@ -1,4 +1,4 @@
-# ECO edits: scan enable tree
+# ECO edits: scan enable tree and slew
 
 # Split each overloaded enable net again
 # Timing repair after the tree takes buffers out of it, since scan_en is constant in both modes, and
@@ -43,3 +43,10 @@ foreach net [$block getNets] {
   incr added $index
 }
 puts "eco: $added enable buffers added"
+
+# Repair slew on the placement estimate
+# Hold repair after routing puts small delay cells in front of wide macro inputs, and no slew repair
+# follows it there. One such cell drove the 64 write-data pins of a tag macro at 0.35 ns at SS, over
+# the 0.32 ns limit.
+estimate_parasitics -placement
+repair_design
