@@ -101,3 +101,67 @@ Its mutants survived in the loss compare's slot masks and a candidate encoder (2
 20 of 20 in control logic). The bench then gained a walk of each path's maximum through every slot, judged by each
 descriptor's delay after its own acknowledgment, a sweep of every loss boundary over all base slots, and cases that
 fill every scanner entry with each tag bit both ways.
+
+The released block
+------------------
+
+The only RTL change for the derivative puts ``PATHS`` behind the define ``SCOREBOARD_PATHS``, with four as the
+default. ``make equivalence-release`` proved the four-path netlist of commit ``d1d114b`` equal to the RTL of release
+1.0 (``fc7282f``), with the equivalence tool's certificate checked, in 18 seconds. The flow scripts then gained the
+derivative's settings file, a macro count and a row keep-out setting, each equal to the old value for the released
+block. ``make flow-final`` in a clone of ``fc7282f`` and in the work tree at ``2bdeb78`` gave byte-identical
+DEF, netlist and SPEF files, and GDS files that differ only in their time stamps (542 bytes of 93,244,402).
+
+``make signoff`` from a fresh clone of ``b30d4be`` (bench with the new cases, faults naming the ``reorder`` run) rebuilt
+the same layout, DEF, netlist and SPEF byte for byte, and ran the whole sign-off in 145 minutes beside the
+derivative's run and a CI run. Every check passed but ``routing``, whose rule check was ended by the machine when
+memory ran short (``openroad exited with -9``)::
+
+    PASS  faults       5 of 5 items passed, 3257 s
+    PASS  record       23 of 23 items passed, 0 s
+    ERROR routing      5 of 6 items passed, 4492 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 33 STEP 3042 ;; see ...
+    SIGNOFF FAIL tx_scoreboard (not signed off): 30 passed; failed: routing; not applicable: frozen, antenna, levels
+
+``signoff run signoff/tx_scoreboard.toml --only routing`` on the same build, alone, then passed 6 of 6 items. The
+figures equal the record: setup +108.9 ps at SS in ``func``, hold +7.7 ps at FF, IR drop 1.36%, 48.2 mW, 4,618 bench
+cycles. The planted fault of a path maximum credited from a lost slot was caught by the ``reorder`` run.
+
+Known risks at full size
+------------------------
+
+``make VARIANT=8path risk-figures`` on the recorded layout, with the sign-off run's SS parasitics::
+
+    merge loop: 192 registers (a4_acked 128, a4_max 64)
+    merge loop worst path at SS, loop register to loop register
+      start  u_merge/a4_max[1]$_DFF_P_/QN
+      end    u_merge/a4_max[0]$_DFF_P_/D
+      depth  15 cells, 4 of them buffers or inverters
+      slack  290.7 ps
+    loss compare worst path at SS
+      start  u_bank/distance[1][2]$_SDFFE_PP0P_/QN
+      end    u_track/a5_lost[65]$_DFF_P_/D
+      depth  22 cells, 5 of them buffers or inverters
+      slack  127.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - released block
+     - derivative
+   * - merge loop, loop to loop
+     - 160 registers
+     - 192 registers, 15 cells deep, +290.7 ps
+   * - loss compare, distance register to lost bit
+     - +143.1 ps
+     - 22 cells deep, 5 buffers, +127.9 ps; each path's threshold cone has 523 to 549 cells of its own, fan-out
+       up to 63, 9 to 17 buffers
+   * - buses against the grid, global route
+     - no overflow over the real capacity
+     - M5 19.0%, M6 20.3%, M7 3.8% of what the grid and the reserve leave; no overflow; the grid takes 20.0% of M5,
+       16.0% of M6 and 54.2% of M7
+
+The pictures of the derivative's layout, by unit, congestion, grid and routing, are ``runs/layout_8path_placement.png``,
+``runs/layout_8path_congestion.png``, ``runs/layout_8path_grid.png`` and ``runs/layout_8path_routed.png``, of the layout
+of ``2bdeb78`` (the recorded layout before the slew repair of ``c738755``, which adds five buffers).
