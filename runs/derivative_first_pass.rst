@@ -97,6 +97,20 @@ The first whole run, ``signoff run signoff/tx_scoreboard_8path.toml -j 6`` on th
     SIGNOFF FAIL tx_scoreboard_8path (not signed off): 27 passed; failed: electrical, record; not applicable: frozen,
     antenna, rebuilt, levels, faults
 
+``make signoff-8path SIGNOFF_FLAGS=--record`` at ``04483a2`` (enable ECO, bench of ``b30d4be``) passed every check up
+to ``mutants`` (30 of 30 and 20 of 20 caught; static drop 1.33% on VDD, 8.35 mV, and 1.03% on VSS) but
+``electrical``::
+
+    fail slew/func/SS: 1 pins over; worst u_state/g_tag2.u_tag2_lo/hold10758/Y 0.3472 ns (at most 0.32)
+
+The hold cell ``HB1xp67`` drove the 64 write-data pins of ``u_tag2_lo`` (15.3 fF). The flow repairs hold after
+routing with no slew repair after it, so the derivative's ECO now ends with ``repair_design`` on the placement
+estimate, which found that one violation and inserted five buffers (commit ``c738755``). In a clean clone,
+``signoff run --only parasitics,electrical,slack,corners,routing`` on the mended layout passed every item, with setup
++127.2 ps and hold +8.4 ps at FF. The recorded run's four planted faults were still being built after more than three
+hours on the shared machine when this record was written, so it has no verdict, and the derivative has no row in
+``runs/signoff.csv`` yet.
+
 Its mutants survived in the loss compare's slot masks and a candidate encoder (26 and 27 of 30 caught in two runs,
 20 of 20 in control logic). The bench then gained a walk of each path's maximum through every slot, judged by each
 descriptor's delay after its own acknowledgment, a sweep of every loss boundary over all base slots, and cases that

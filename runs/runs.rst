@@ -97,3 +97,53 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 56.8% utilization at the end
      - Release 1.0
+   * - eight-path derivative, first floorplan and placement
+     - ``de946b0``
+     - detailed placement
+     - 0 (worst +150.2)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 9,379 at the floorplan, 54.2% placed
+     - First full pass of the eight-path derivative
+   * - eight-path derivative, rows 1.08 um off the macro pins, then channels weighted by load
+     - ``de946b0``
+     - detailed routing, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 20 and 27 gcell edges over the reduced capacity, none over the real one
+     - 17, then 31 (router)
+     - unchanged
+     - First full pass of the eight-path derivative
+   * - eight-path derivative, first full pass
+     - ``21562e9``
+     - GDS and the whole sign-off
+     - +127.3 (SS, ``func``)
+     - 0
+     - +9.0 at FF, +18.3 at SS
+     - none over the real capacity
+     - 0
+     - 10,379, 56.5% utilization at the end
+     - First full pass of the eight-path derivative
+   * - eight-path derivative, scan enable ECO, recorded
+     - ``04483a2``
+     - GDS and the whole sign-off with ``--record``, faults and record not finished
+     - +127 (SS, ``func``)
+     - 0
+     - not read, no report yet
+     - none over the real capacity
+     - 0
+     - 56.5% utilization at the end; one pin over the slew limit
+     - First full pass of the eight-path derivative
+   * - eight-path derivative, slew ECO, layout checks
+     - ``c738755``
+     - GDS, sign-off parasitics, electrical, slack, corners, routing
+     - +127.2 (SS, ``func``)
+     - 0
+     - +8.4 at FF, +18.2 at SS
+     - not judged
+     - 0
+     - 56.5% utilization at the end
+     - First full pass of the eight-path derivative
