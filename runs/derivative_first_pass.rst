@@ -97,6 +97,11 @@ The first whole run, ``signoff run signoff/tx_scoreboard_8path.toml -j 6`` on th
     SIGNOFF FAIL tx_scoreboard_8path (not signed off): 27 passed; failed: electrical, record; not applicable: frozen,
     antenna, rebuilt, levels, faults
 
+In the first run three mutants survived in the loss compare's slot masks and a candidate encoder (27 of 30 caught,
+and 26 of 30 in a run of the bench alone; 20 of 20 in control logic). The bench then gained a walk of each path's
+maximum through every slot, judged by each descriptor's delay after its own acknowledgment, a sweep of every loss
+boundary over all base slots, and cases that fill every scanner entry with each tag bit both ways.
+
 ``make signoff-8path SIGNOFF_FLAGS=--record`` at ``04483a2`` (enable ECO, bench of ``b30d4be``) passed every check up
 to ``mutants`` (30 of 30 and 20 of 20 caught; static drop 1.33% on VDD, 8.35 mV, and 1.03% on VSS) but
 ``electrical``::
@@ -110,11 +115,6 @@ estimate, which found that one violation and inserted five buffers (commit ``c73
 +127.2 ps and hold +8.4 ps at FF. The recorded run's four planted faults were still being built after more than three
 hours on the shared machine when this record was written, so it has no verdict, and the derivative has no row in
 ``runs/signoff.csv`` yet.
-
-Its mutants survived in the loss compare's slot masks and a candidate encoder (26 and 27 of 30 caught in two runs,
-20 of 20 in control logic). The bench then gained a walk of each path's maximum through every slot, judged by each
-descriptor's delay after its own acknowledgment, a sweep of every loss boundary over all base slots, and cases that
-fill every scanner entry with each tag bit both ways.
 
 The released block
 ------------------
