@@ -102,3 +102,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_ack_to_rtx_cycles"
 max = 9
+
+# The derivative's outline frozen at its RTL freeze (224.640 x 112.320 um, 52%
+# starting utilization, long edge south); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 25231.6
