@@ -178,6 +178,37 @@ foreach inst $macros {
 puts [format "macros: %d in the north row, channels %.3f um" [llength $macros] $channel]
 check_macros
 
+# Keep access vias off the inner side of each pin column
+# The macro's M4 supply stripes begin 48 nm inside its pin edge and its M4 obstruction 100 nm inside.
+# A via on the M5 track 12 nm inside the pins would bring its M4 enclosure within 11 nm of both, and the
+# router took such points where the channel side was busy. An M5 strip over that side leaves each pin
+# the track 12 nm outside the edge.
+if {$pin_column_keepout} {
+  set m5 [$tech findLayer M5]
+  set obstruction_x $macro_width
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set obstruction_x [expr {min($obstruction_x, double([$box xMin]) / $units)}]
+    }
+  }
+  set inner [expr {double([$pin_box xMax]) / $units}]
+  set strips 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $units}]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {$west + $macro_width - $obstruction_x}]
+      set x1 [expr {$west + $macro_width - $inner}]
+    } else {
+      set x0 [expr {$west + $inner}]
+      set x1 [expr {$west + $obstruction_x}]
+    }
+    odb::dbObstruction_create $block $m5 [expr {round($x0 * $units)}] [$box yMin] [expr {round($x1 * $units)}] [$box yMax]
+    incr strips
+  }
+  puts [format "macros: %d M5 strips of %.3f um inside the pin columns" $strips [expr {$obstruction_x - $inner}]]
+}
+
 # Place the pins from the pin order file
 # odb names escape bus brackets, which the pin order file writes plainly.
 set ports {}

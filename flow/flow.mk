@@ -9,13 +9,15 @@ TECH_LEF     ?= $(TECH_DIR)/lef/asap7_tech_1x_201209.lef
 PIN_ORDER    ?= flow/pin_order.cfg
 # The derivative's own outline and grid settings, read after flow/settings.tcl
 FLOW_VARIANT_SETTINGS := $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+# A placement case's settings, read last (the routing margin runs)
+FLOW_CASE_SETTINGS ?=
 
 # Files every stage reads
 # PNR_HOOKS may name a file of the tool's own options, kept with the tools.
 PNR_HOOKS ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/checks.tcl $(PIN_ORDER) flow/pin_order.tcl \
                flow/scan.tcl flow/eco_round.tcl $(TECH_LEF) $(TECH_DIR)/setRC.tcl $(TECH_DIR)/openRoad/make_tracks.tcl \
-               $(wildcard $(dir $(SDC_FUNC))*.sdc) $(PNR_HOOKS) $(FLOW_VARIANT_SETTINGS)
+               $(wildcard $(dir $(SDC_FUNC))*.sdc) $(PNR_HOOKS) $(FLOW_VARIANT_SETTINGS) $(FLOW_CASE_SETTINGS)
 
 export DESIGN      := tx_scoreboard
 export FLOW_DIR    := flow
@@ -25,6 +27,7 @@ export TECH_DIR
 export TECH_LEF
 export PIN_ORDER
 export FLOW_VARIANT_SETTINGS
+export FLOW_CASE_SETTINGS
 export PNR_HOOKS
 export SDC_FILE     = $(SDC_FUNC)
 export NETLIST      = $(SYNTH_NETLIST)
@@ -335,3 +338,35 @@ risk-figures-bad: | $(LAYOUT_DIR)/final.def
 	  grep -m1 -E '^(risk figures: FAIL|Error: .*layout: )' $$log || { echo "$$name: stopped for another reason, see $$log"; exit 1; }; \
 	  echo "$$name: refused as it must be"; \
 	done
+
+# Routing margin at the macro pins
+# The floorplan is routed again from placements that differ from the flow's for a stated reason, each in a
+# build folder of its own, and every one must end with no violation. The bad case takes the M5 strips out
+# of the pin columns and must leave violations.
+MARGIN_BUILD := $(BUILD)/margin
+MARGIN_CASES := enable_kept hold_10ps
+
+.PHONY: route-margin route-margin-bad
+
+$(MARGIN_BUILD)/%/result.txt: FORCE | $(SYNTH_NETLIST) $(TECH_STAMP)
+	@mkdir -p $(@D)
+	@echo "route margin: $*"
+	@status=0; $(MAKE) --no-print-directory FLOW_BUILD=$(@D)/flow FLOW_CASE_SETTINGS=tests/cases/route_margin_$*.tcl \
+	  $(@D)/flow/6_route.odb > $(@D)/make.log 2>&1 || status=$$?; \
+	report=$(@D)/flow/reports/route_drc.rpt; \
+	test -f $$report || { tail -n 20 $(@D)/make.log; echo "route margin: $* left no violation report"; exit 1; }; \
+	count=$$(grep -c '^violation type' $$report || true); \
+	echo "route margin: $*: $$count violations after detailed routing, stage status $$status" | tee $@
+
+route-margin: $(FLOW_BUILD)/6_route.odb $(foreach case,$(MARGIN_CASES),$(MARGIN_BUILD)/$(case)/result.txt)
+	@count=$$(grep -c '^violation type' $(FLOW_REPORTS)/route_drc.rpt || true); \
+	echo "route margin: flow placement: $$count violations after detailed routing"; test "$$count" -eq 0
+	@for case in $(MARGIN_CASES); do \
+	  grep -q ': 0 violations after detailed routing, stage status 0$$' $(MARGIN_BUILD)/$$case/result.txt \
+	    || { echo "route margin: FAIL at $$case"; exit 1; }; \
+	done
+	@echo "route margin: PASS, the flow's placement and $(words $(MARGIN_CASES)) more routed clean"
+
+route-margin-bad: $(MARGIN_BUILD)/no_keepout/result.txt
+	@if grep -q ': 0 violations after' $<; then echo "route margin: the bad case routed clean"; exit 1; fi
+	@echo "route margin: bad case refused as it must be"

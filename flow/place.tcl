@@ -19,6 +19,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # scan_en gets the root of its tree instead, and each clock the root of its own.
 buffer_ports -inputs -outputs
 build_enable_tree $enable_tree_cell $enable_tree_fanout
+if {$enable_tree_kept} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+}
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

@@ -15,6 +15,8 @@ set macro_master fakeregfile_128x64
 set macro_halo_pin_side 1.08
 set row_halo_pin_side 1.08
 set macro_halo_south 1.08
+# The released block routes clean without the M5 strips inside the pin columns, and keeps its layout.
+set pin_column_keepout 0
 set channel_density 70
 
 # Routing
@@ -43,6 +45,8 @@ set scan_domains {core_clk 15 reg_clk 1}
 set asynchronous_inputs {core_rst_n reg_rst_n}
 set enable_tree_cell BUFx4_ASAP7_75t_R
 set enable_tree_fanout 24
+# A placement case may keep the enable tree's buffers from timing repair.
+set enable_tree_kept 0
 
 # Placement
 set place_density 0.60
@@ -78,4 +82,9 @@ foreach flavor {L R SL} {
 # Derivative's own settings, where the build names them
 if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
   source $::env(FLOW_VARIANT_SETTINGS)
+}
+
+# Settings of a placement case, where the build names one
+if {[info exists ::env(FLOW_CASE_SETTINGS)] && $::env(FLOW_CASE_SETTINGS) ne ""} {
+  source $::env(FLOW_CASE_SETTINGS)
 }

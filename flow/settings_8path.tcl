@@ -13,3 +13,7 @@ set macro_count 12
 # pins' M4 stubs and their vias to M5 clear of cell pins.
 set row_halo_pin_side 2.16
 
+
+# Pin access
+# Twelve pin columns with busy channels drew the router onto the vias inside the pin edge.
+set pin_column_keepout 1
