@@ -17,3 +17,10 @@ set row_halo_pin_side 2.16
 # Pin access
 # Twelve pin columns with busy channels drew the router onto the vias inside the pin edge.
 set pin_column_keepout 1
+
+# Timing repair
+# The derivative's placement moves with any change of the floorplan, and paths between the flow's
+# setup margin and the first pass's slack moved with it by 20 ps. Repair to the slack the first pass
+# signed off with, and hold to a picosecond more.
+set setup_margin 130
+set hold_margin 6
