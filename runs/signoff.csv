@@ -20,3 +20,24 @@ tx_scoreboard,setup_slack_ns,0.108893
 tx_scoreboard,synth_cells,48888
 tx_scoreboard,timed_endpoints,50864
 tx_scoreboard,wire_length_um,473505
+tx_scoreboard_8path,bench_ack_per_cycle,1
+tx_scoreboard_8path,bench_ack_to_rtx_cycles,8
+tx_scoreboard_8path,bench_cycles,5018
+tx_scoreboard_8path,bench_same_conn_ack_per_cycle,1
+tx_scoreboard_8path,bench_same_conn_send_per_cycle,1
+tx_scoreboard_8path,bench_send_per_cycle,1
+tx_scoreboard_8path,bench_workload_end_ns,4686.9
+tx_scoreboard_8path,bench_workload_start_ns,936.9
+tx_scoreboard_8path,cell_area_um2,10547.8
+tx_scoreboard_8path,core_area_um2,24508.4
+tx_scoreboard_8path,die_area_um2,25231.6
+tx_scoreboard_8path,excepted_endpoints,348
+tx_scoreboard_8path,exceptions,12
+tx_scoreboard_8path,hold_slack_ns,0.008598
+tx_scoreboard_8path,max_delays_ns,1.25
+tx_scoreboard_8path,period_ns,1.25
+tx_scoreboard_8path,power_mw,62.8515
+tx_scoreboard_8path,setup_slack_ns,0.153511
+tx_scoreboard_8path,synth_cells,57800
+tx_scoreboard_8path,timed_endpoints,58452
+tx_scoreboard_8path,wire_length_um,567585
