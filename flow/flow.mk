@@ -341,10 +341,10 @@ risk-figures-bad: | $(LAYOUT_DIR)/final.def
 
 # Routing margin at the macro pins
 # The floorplan is routed again from placements that differ from the flow's for a stated reason, each in a
-# build folder of its own, and every one must end with no violation. The bad case takes the M5 strips out
-# of the pin columns and must leave violations.
+# build folder of its own, and every one must end with no violation. The bad case routes the placement that
+# gave 37 violations before the M5 strips, without them, and must leave violations.
 MARGIN_BUILD := $(BUILD)/margin
-MARGIN_CASES := enable_kept hold_10ps
+MARGIN_CASES := first_margins enable_kept hold_10ps
 
 .PHONY: route-margin route-margin-bad
 
