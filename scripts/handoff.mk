@@ -9,7 +9,12 @@ HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_COMMITTED := handoff
+
+# Each design's committed views and the target that writes them
+# The derivative's views stand in a folder of their own, so that no name or wildcard of one design
+# matches a file of the other.
+HANDOFF_COMMITTED := handoff$(if $(VARIANT),/$(VARIANT))
+HANDOFF_TARGET := make handoff$(if $(VARIANT),-$(VARIANT))
 
 # A model's port timing may differ from the block's by this much, in ps
 HANDOFF_MODEL_ALLOWED := 2
@@ -23,7 +28,8 @@ HANDOFF_TEXT_VIEWS := $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_S
 HANDOFF_BIG_VIEWS := $(HANDOFF_DIR)/tx_scoreboard.v $(HANDOFF_DIR)/tx_scoreboard.gds $(HANDOFF_DIR)/pin_order.cfg \
   $(HANDOFF_SPEFS)
 
-HANDOFF_ENV = TECH_DIR=$(TECH_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = TECH_DIR=$(TECH_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_TARGET='$(HANDOFF_TARGET)'
 HANDOFF_LIBRARIES = $(wildcard $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2[12]*.lib*) \
   $(TECH_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -94,7 +100,7 @@ $(HANDOFF_STAMPS)/copies.sha: FORCE | $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT
 	$(call hash_stamp,$(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.gds $(PIN_ORDER))
 
 $(HANDOFF_DIR)/tx_scoreboard.v: $(HANDOFF_STAMPS)/copies.sha
-	{ echo "// Gate netlist of tx_scoreboard with its scan chains, copied by scripts/handoff.mk (make handoff)"; \
+	{ echo "// Gate netlist of tx_scoreboard with its scan chains, copied by scripts/handoff.mk ($(HANDOFF_TARGET))"; \
 	  echo "// from the final layout's netlist."; cat $(HANDOFF_LAYOUT)/final.v; } > $@.new
 	mv $@.new $@
 
@@ -103,7 +109,7 @@ $(HANDOFF_DIR)/tx_scoreboard.gds: $(HANDOFF_STAMPS)/copies.sha
 	cp $(HANDOFF_LAYOUT)/final.gds $@
 
 $(HANDOFF_DIR)/pin_order.cfg: $(HANDOFF_STAMPS)/copies.sha
-	{ echo "# Copied by scripts/handoff.mk (make handoff) from the block's pin order file."; cat $(PIN_ORDER); } > $@.new
+	{ echo "# Copied by scripts/handoff.mk ($(HANDOFF_TARGET)) from the block's pin order file."; cat $(PIN_ORDER); } > $@.new
 	mv $@.new $@
 
 # Scan shift through every chain of the final netlist, and the chains' description
@@ -117,7 +123,7 @@ $(HANDOFF_DIR)/scan_shift/report.txt: $(HANDOFF_STAMPS)/scan.sha
 
 $(HANDOFF_SCAN): $(HANDOFF_STAMPS)/scan.sha
 	python3 scripts/scan_description.py write $(HANDOFF_LAYOUT)/final.v --cells $(SCAN_CELLS) \
-	  --macro rtl/sim/fakeregfile_128x64.sv --out $@
+	  --macro rtl/sim/fakeregfile_128x64.sv --target '$(HANDOFF_TARGET)' --out $@
 
 # Hold the abstract to the final DEF and the pin order file, and see it refuse a moved pin
 HANDOFF_LEF_CHECK = tclsh scripts/check_lef.tcl $(1) $(HANDOFF_LAYOUT)/final.def $(TECH_LEF) $(PIN_ORDER)
