@@ -92,9 +92,7 @@ test: $(TECH_STAMP)
 # then judges everything else in both modes and at both corners.
 .PHONY: signoff own-checks
 
-# The derivative has no hand-off views until its release.
-OWN_CHECKS := stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state \
-              $(if $(VARIANT),,handoff)
+OWN_CHECKS := stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state handoff
 
 own-checks: flow-final
 	$(MAKE) $(OWN_CHECKS)

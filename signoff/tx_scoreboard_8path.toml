@@ -113,5 +113,22 @@ fails = "crossings:synchroniser/u_reg.xreq"
 patch = "tests/faults/ack_input_budget_dropped.patch"
 fails = "sdc:input_delay/func"
 
+# Hand-off views, committed under handoff/8path and written again by make handoff-8path
+[[rebuilt]]
+committed = "handoff/8path/tx_scoreboard.lef"
+built = "build/8path/handoff/tx_scoreboard.lef"
+
+[[rebuilt]]
+committed = "handoff/8path/tx_scoreboard_*.lib"
+built = "build/8path/handoff/tx_scoreboard_*.lib"
+
+[[rebuilt]]
+committed = "handoff/8path/tx_scoreboard_*.sdc"
+built = "build/8path/handoff/tx_scoreboard_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/8path/tx_scoreboard_scan.txt"
+built = "build/8path/handoff/tx_scoreboard_scan.txt"
+
 [power]
 workload = "test=workload"
