@@ -148,12 +148,9 @@ Eight-path derivative
 ---------------------
 
 The eight-path derivative (the plan, section Eight-path derivative) has the same ports, words, registers and timing
-budgets, with path tags 0 to 7 and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``. Its outline is 224.640 x 112.320 um,
-with the south pins at the released block's positions and in the same order, so the east 34 um of its south edge carry
-no pins, and the same M7 straps at a pitch of 2.56 um. It draws about 62.5 mW at SS on the workload, of which the twelve
-macros draw 53.3 mW, and drops 1.32% on VDD and 1.03% on VSS. One loss on each of eight paths declared by one
-acknowledgment is a vector of 8, which joins without a stall only at an empty backlog. The derivative has no hand-off
-views yet, so it cannot be placed from this project's views until it is released.
+budgets, with path tags 0 to 7 and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``, in a larger outline with twelve
+macros. ``make handoff-8path`` writes its own views, committed under ``handoff/8path/``. The integration notes of the
+eight-path derivative give its straps, power, clocking, scan and port margins, and what differs from this block.
 
 Open items
 ----------

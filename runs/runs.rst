@@ -147,3 +147,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 56.5% utilization at the end
      - First full pass of the eight-path derivative
+   * - eight-path derivative, hand-off views
+     - ``31eae96``, layout of ``d32550a``
+     - abstract, models, constraints, scan description; sign-off rebuilt, slack, clocks, power and IR
+     - +104.2 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +24.8 at SS
+     - not judged
+     - not judged
+     - unchanged
+     - Hand-off views of the eight-path derivative

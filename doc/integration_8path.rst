@@ -1,0 +1,400 @@
+Integration notes for the eight-path derivative
+===============================================
+
+This page is for you if you place the eight-path derivative of ``tx_scoreboard`` in the NIC. The derivative is the
+released block built with eight paths per connection (the plan, section Eight-path derivative). It is flat, with
+twelve register-file macros along its north edge and every port on its south and west edges. It has the released
+block's module name, ports, words, clocks, modes and timing budgets, so the integration notes of the four-path block
+hold for it except where this page says otherwise.
+
+The figures below come from the derivative's final layout as built at commit ``d32550a``, its hand-off views as
+``make handoff-8path`` wrote and checked them at commit ``31eae96``, and three sign-off runs on that layout at the same
+commit (``signoff run signoff/tx_scoreboard_8path.toml --only`` with ``rebuilt``, with
+``parasitics,corners,slack,clocks`` and with ``power,ir``). The run record Hand-off views of the eight-path
+derivative gives the checks and the commands.
+
+Views
+-----
+
+``make handoff-8path`` writes every view from the routed layout in ``build/8path/flow`` into ``build/8path/handoff``,
+and sign-off compares the committed text views in ``handoff/8path/`` with the ones just written. The files have the
+released block's names, since the cell and its libraries are named ``tx_scoreboard`` in both designs, so you must read
+the views of one design only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed under ``handoff/8path/``
+   * - abstract with the M7 supply pins
+     - ``tx_scoreboard.lef``
+     - yes
+   * - timing models of the functional mode at SS, TT and FF
+     - ``tx_scoreboard_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - yes
+   * - constraints of each mode for timing the block in place
+     - ``tx_scoreboard_func.sdc``, ``tx_scoreboard_shift.sdc``
+     - yes
+   * - scan description
+     - ``tx_scoreboard_scan.txt``
+     - yes
+   * - gate netlist with the scan chains
+     - ``tx_scoreboard.v``
+     - no
+   * - parasitics of each corner
+     - ``spef/SS.spef``, ``TT.spef``, ``FF.spef``
+     - no
+   * - pin order file with the ``straps`` line
+     - ``pin_order.cfg``
+     - no, a copy of ``flow/pin_order_8path.cfg``
+   * - GDS, the macros as empty cells
+     - ``tx_scoreboard.gds``
+     - no
+
+Each timing model was written in a session of its own, with only that corner's libraries loaded, from the functional
+constraints without their ``set_driving_cell`` line. Each lies within 0.60 ps of the block's own timing at every
+compared send, acknowledge, ready, retransmit and window-update port. As for the four-path block, the models carry
+the clock tree's insertion delay in their arcs, their checks include the 5% on-chip variation and their delay arcs do
+not, and they leave out the bounds on the register port's crossings and reset inputs. No model is written for scan
+shift, so time shift mode flat with ``tx_scoreboard_shift.sdc``, the netlist and the SPEF.
+
+The GDS holds each of the twelve macros as an empty cell named ``fakeregfile_128x64``. You must replace that cell with
+the memory's own layout before the NIC's GDS is merged, and run DRC and LVS on the merged result.
+
+Placement and pins
+------------------
+
+The outline is 224.640 x 112.320 um, a 2:1 rectangle with its long edge south, and it never grows. The core is
+222.480 x 110.160 um, 1.08 um inside the die on every side. ``flow/pin_order_8path.cfg`` gives the order, layer and
+place of every pin.
+
+The 314 south pins are on M5 at exactly the released block's positions and in its order, from 4.032 um to 191.808 um
+from the die's west edge, so the transmit scheduler and the receive pipeline abut both designs alike. The east
+32.8 um of the south edge carry no pin. The 121 west pins are on M4 in the released block's order, but they are
+placed from the edge's midpoint, so they sit 5.136 um higher than in the four-path block, from 20.448 um to
+56.160 um above the die's south edge. Nothing in the block lies above M7.
+
+Supply
+------
+
+The supply pins are the ends of the M7 straps at the north and south edges, each 0.544 um wide and 1.08 um deep, the
+depth of the core margin. The straps repeat at a pitch of 2.56 um from one strap of a net to the next. The first VSS
+strap is centred 1.28 um from the core's west edge (2.360 um from the die's) and the last at 222.520 um, and each VDD
+strap lies half a pitch east of its VSS strap, from 3.640 um to 221.240 um. That gives 87 VSS and 86 VDD straps, 346
+supply pin shapes in all. The ``straps`` line of the pin order file holds the width, pitch and offset.
+
+The grid under the straps is the released block's: M1 and M2 rails, M5 straps 0.216 um wide at a pitch of 4.608 um,
+M6 straps 0.288 um wide at a pitch of 5.376 um, and three pairs of 0.504 um M5 straps over each macro. Your grid must
+land on the M7 straps at the north and south edges, because the block has no pin on M8 or M9. Every strap end must be
+fed, because sign-off computed the block's drop with each pin as a source.
+
+On the testbench's ``workload`` run (6,272 ns at 800 MHz) the block draws 62.97 mW at SS, which is 99.9 mA through
+each rail at 0.63 V. The twelve macros draw 53.32 mW of it, 4.43 to 4.46 mW each, which is their timing view's power
+and above the 2 mW a macro that the specification takes. The standard cells draw 9.65 mW, of which the clock tree
+takes 2.32 mW and leakage 2.22 mW. The ``power`` and ``ir`` checks of the sign-off run on ``31eae96`` give these
+figures, with each strap end as an ideal source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - current at SS
+     - static drop at SS
+     - worst at
+     - left of the 2% limit
+   * - VDD
+     - 99.9 mA
+     - 1.32% (8.32 mV)
+     - ``u_state/u_tag0_lo``, at (5.3, 94.6) um
+     - 0.68% (4.3 mV)
+   * - VSS
+     - 99.9 mA
+     - 1.03% (6.49 mV)
+     - ``u_state/u_acked_lo``, at (79.4, 94.2) um
+     - 0.97% (6.1 mV)
+
+The drops of the levels add, so your grid must keep its own drop at the strap ends within what the table leaves of
+the 2% limit. The macros have only a typical view, so their power and both drops are estimates. The activity comes
+from a run without cell delays, so glitch power is left out.
+
+Clocks and resets
+-----------------
+
+The clocks, resets and their minimum lengths are those of the four-path block. ``core_clk`` (800 MHz) and ``reg_clk``
+(100 MHz) are asynchronous to each other, and both must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean insertion of ``core_clk`` at its 458 port registers
+     - 349.7 ps
+     - 262.0 ps
+     - 212.3 ps
+   * - farthest ``core_clk`` port register from that mean
+     - 10.7 ps
+     - 7.7 ps
+     - 6.5 ps
+   * - mean insertion of ``reg_clk`` at its 85 port registers
+     - 82.8 ps
+     - 59.7 ps
+     - 47.3 ps
+   * - farthest ``reg_clk`` port register from that mean
+     - 1.9 ps
+     - 1.8 ps
+     - 1.9 ps
+
+These come from the ``clocks`` check of the sign-off run on ``31eae96``, which also gives 32.0 ps of clock skew and a
+clock-pin slew of at most 27.6 ps at TT. The insertion of ``core_clk`` is about 53 ps
+longer at SS than in the four-path block, so your tree must start the derivative's clock earlier than the released
+block's by that much to line its port registers up with the neighbours'. The port budgets count from the mean, and
+``-reference_pin`` in the integration constraints names a register near it
+(``u_scan/g_stored[2].tag0[40]$_DFF_P_/CLK`` for ``core_clk`` and ``u_reg/xaddr[12]$_DFFE_PP_/CLK`` for ``reg_clk``).
+
+Scan
+----
+
+Hold ``scan_en`` at 1 and run both clocks at 10 ns to shift. There are 16 chains, 13,790 flops in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+   * - 0, 2, 5, 7, 10 and 12
+     - ``core_clk``
+     - 914
+   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
+     - ``core_clk``
+     - 913
+   * - 15
+     - ``reg_clk``
+     - 89
+
+A chain returns its input complemented when its count of inversions in the scan description is odd, which holds for
+the nine chains of 913 flops and for chain 15. A shift pattern therefore needs up to 914 cycles of ``core_clk`` to pass, against 799 in the
+four-path block. The scan description was checked against a scan shift simulation of the final netlist, which passed on
+all 16 chains. ``scan_en`` also forces every clock gate open, so it must be held at 0 in functional use.
+
+Registers
+---------
+
+The register map is that of the four-path block (the interface, section Register port), with the loss distances of all
+eight paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset
+   * - 0x0020
+     - ``LOSS_DISTANCE_0``
+     - 7:0
+     - 8
+   * - 0x0024
+     - ``LOSS_DISTANCE_1``
+     - 7:0
+     - 8
+   * - 0x0028
+     - ``LOSS_DISTANCE_2``
+     - 7:0
+     - 8
+   * - 0x002C
+     - ``LOSS_DISTANCE_3``
+     - 7:0
+     - 8
+   * - 0x0030
+     - ``LOSS_DISTANCE_4``
+     - 7:0
+     - 8
+   * - 0x0034
+     - ``LOSS_DISTANCE_5``
+     - 7:0
+     - 8
+   * - 0x0038
+     - ``LOSS_DISTANCE_6``
+     - 7:0
+     - 8
+   * - 0x003C
+     - ``LOSS_DISTANCE_7``
+     - 7:0
+     - 8
+
+In the four-path block 0x0030 to 0x003C are unmapped, so an access there sets ``reg_err``. Every path tag 0 to 7 is
+legal, and no send record is malformed by its path tag.
+
+Timing at the ports
+-------------------
+
+The budgets are those of the four-path block: 500 ps outside the block on send, 600 ps on acknowledge, 500 ps on
+retransmit and 560 ps on window update, each in both directions of the handshake, and 5 ns each way on the register
+port. In shift mode every port has 4 ns outside. Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF.
+
+The table gives the worst slack of each interface after the setup and hold uncertainty, in ps. Each is the worst of
+the paths that start at an input of the interface or end at an output of it, as the ``slack`` check of the sign-off
+run on ``31eae96`` lists each endpoint's worst path. Hold slack came out the same in both modes, which take a minimum
+delay of 0 outside the block on the same clock arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup SS, ``func``
+     - setup FF, ``func``
+     - setup SS, ``shift``
+     - setup FF, ``shift``
+     - hold SS
+     - hold FF
+   * - send inputs (``send_valid``, ``send_data``)
+     - +364.6
+     - +539.5
+     - +5614.6
+     - +5789.5
+     - +51.9
+     - +17.3
+   * - ``send_ready``
+     - +183.7
+     - +454.1
+     - +5433.7
+     - +5704.1
+     - +224.5
+     - +109.3
+   * - acknowledge inputs (``ack_valid``, ``ack_data``)
+     - +281.2
+     - +451.2
+     - +5631.2
+     - +5801.2
+     - +56.4
+     - +15.3
+   * - ``ack_ready``
+     - +260.9
+     - +436.2
+     - +5610.9
+     - +5786.2
+     - +244.1
+     - +115.9
+   * - retransmit outputs (``rtx_valid``, ``rtx_data``)
+     - +482.2
+     - +613.9
+     - +5732.2
+     - +5863.9
+     - +149.8
+     - +65.7
+   * - ``rtx_ready``
+     - +146.0
+     - +395.6
+     - +5396.0
+     - +5645.6
+     - +53.4
+     - +16.2
+   * - window-update outputs (``wupd_valid``, ``wupd_data``)
+     - +424.0
+     - +556.2
+     - +5734.0
+     - +5866.2
+     - +141.5
+     - +61.0
+   * - ``wupd_ready``
+     - +131.3
+     - +365.1
+     - +5441.3
+     - +5675.1
+     - +63.2
+     - +24.7
+   * - register port inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
+     - +4382.8
+     - +4682.8
+     - +5382.8
+     - +5682.8
+     - +38.0
+     - +10.7
+   * - register port outputs (``reg_ack``, ``reg_err``, ``reg_rdata``)
+     - +4701.7
+     - +4848.7
+     - +5701.7
+     - +5848.7
+     - +147.7
+     - +66.9
+   * - ``scan_in``
+     - +453.9
+     - +586.5
+     - +5703.9
+     - +5836.5
+     - +46.2
+     - +13.2
+   * - ``scan_out``
+     - +464.4
+     - +601.6
+     - +5714.4
+     - +5851.6
+     - +129.7
+     - +56.3
+
+The thinnest hold at a port is +10.7 ps at FF, from ``reg_wdata[24]`` to ``u_reg/xwdata[24]$_DFFE_PP_/D``, and on
+``core_clk`` +15.3 ps from ``ack_data[27]`` to ``u_align/a0_data[27]$_DFF_P_/D``. The worst hold path of the whole
+block at FF is the same in both modes, +7.7 ps from ``u_wupd/g_entry[6].word[33]$_DFF_P_/QN`` to the scan input of
+``u_wupd/g_entry[7].word[33]$_DFF_P_``, a scan path inside the window-update queue that no port reaches.
+
+No top was built, so flat timing across the NIC was not run. At the top, the neighbours' own cells and wires take the
+place of the budgets' driver and load, and the top's tree sets the arrival at ``core_clk``, so flat timing will move
+these margins, hold at FF most of all. If you reserve 6 ps of each hold margin at FF for it, the register port's inputs
+keep 4.7 ps, ``scan_in`` 7.2 ps and every interface of ``core_clk`` at least 9.3 ps. Setup, with at least 131 ps at
+SS in ``func``, is not at risk from it.
+
+What differs from the four-path block
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-path block
+     - eight-path derivative
+   * - paths per connection, legal path tags
+     - 4, tags 0 to 3
+     - 8, tags 0 to 7
+   * - loss-distance registers
+     - ``LOSS_DISTANCE_0`` to ``_3``, 0x0020 to 0x002C
+     - ``LOSS_DISTANCE_0`` to ``_7``, 0x0020 to 0x003C
+   * - macros
+     - 9
+     - 12
+   * - outline
+     - 204.120 x 102.060 um
+     - 224.640 x 112.320 um
+   * - west pins, from the die's south edge
+     - 15.312 to 51.024 um
+     - 20.448 to 56.160 um
+   * - M7 straps, VSS and VDD
+     - 79 and 78
+     - 87 and 86
+   * - scan flops, longest chain
+     - 12,061, 799
+     - 13,790, 914
+   * - mean insertion of ``core_clk`` at the port registers, SS
+     - 297 ps
+     - 349.7 ps
+   * - hand-off views
+     - ``handoff/``, ``make handoff``
+     - ``handoff/8path/``, ``make handoff-8path``
+
+The four-path figures are those of release 1.0 (commit ``fc7282f``). The south pins, the straps' pitch and offset, the ports, words and budgets, and the neighbours' obligations are the
+same. The backlog rule of the plan (section Credits) is the same too, but one acknowledgment can now declare losses on
+eight paths, a vector of 8, which joins the scanner without stalling ``ack_ready`` only at an empty backlog.
+
+Open items
+----------
+
+* The derivative is not signed off. Its last whole sign-off failed on one slew, which its ECO has since mended, and
+  only the layout and timing checks were run again.
+* No top was built on the abstract and the models, so they were read back only by the project's own checks.
+* The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
+* The hold margins at FF are thin at the register port (+10.7 ps) and at ``scan_in`` (+13.2 ps).
+* The models have no derate on their delay arcs, so your constraints must apply it.
