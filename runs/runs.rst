@@ -157,3 +157,23 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - not judged
      - unchanged
      - Hand-off views of the eight-path derivative
+   * - eight-path derivative, M5 strips in the pin columns
+     - ``d32550a``
+     - GDS; sign-off slack, electrical and routing
+     - +104.2 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +24.8 at SS
+     - none over the real capacity
+     - 0, and 0 at the placement that gave 37
+     - not read
+     - Routing margin at the macro pins of the eight-path derivative
+   * - eight-path derivative, setup repaired to 130 ps and hold to 6 ps
+     - ``1eb9524``, cases at ``2615e47``
+     - GDS; sign-off slack, electrical and routing; routing at three more placements
+     - +153.5 (SS, ``func``)
+     - 0
+     - +8.6 at FF, +32.4 at SS
+     - none over the real capacity
+     - 0 at each of the four placements, 37 in the bad case
+     - 57.2% utilization at the end, 72,501 standard cells
+     - Routing margin at the macro pins of the eight-path derivative
