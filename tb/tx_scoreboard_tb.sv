@@ -455,6 +455,8 @@ module tx_scoreboard_tb;
   int item_count = 0;
   int last_directed = -1;
   int accept_edge[int];
+  int offer_edge[int];
+  int declared_losses[int];
   bit send_driving = 0;
   bit ack_driving = 0;
   bit random_inputs = 0;
@@ -718,13 +720,18 @@ module tx_scoreboard_tb;
         if (item.from_engine) engine.send_accepted(sample_send_data, edge_number);
       end
     end
+    if (!random_inputs && sample_ack_valid === 1'b1 && ack_items.size() > 0 && !offer_edge.exists(ack_items[0].id))
+      offer_edge[ack_items[0].id] = edge_number;
     if (!random_inputs && sample_ack_valid === 1'b1 && sample_ack_ready === 1'b1) begin
+      int lost_before;
       item = ack_items.pop_front();
       ack_driving = 0;
       accept_edge[item.id] = edge_number;
       acks_accepted++;
       if (trace) note({"accepted ", describe_ack(sample_ack_data)});
+      lost_before = model.counter[LOST];
       if (armed && core_phase == RUNNING) model.acknowledge(sample_ack_data, edge_number);
+      declared_losses[item.id] = model.counter[LOST] - lost_before;
     end
     model.note_update_output(edge_number, sample_wupd_valid === 1'b1);
     if (sample_send_ready !== 1'b1) send_ready_low++;
@@ -2228,6 +2235,97 @@ module tx_scoreboard_tb;
     for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 8);
   endtask
 
+  // rebuild the scanner backlog from the ports and check that it passed the range of its count
+  // A loss vector joins six edges after its acknowledgment's handshake and adds the losses that the acknowledgment
+  // declares, unless an open of its row is accepted one to five edges after the handshake and cancels the operation
+  // first. A cancelled vector that has joined stays in the count. With rtx_ready high and the descriptor queue
+  // empty, a descriptor taken at edge t was picked at edge t - 2, as the latency of 8 cycles implies. The count
+  // must pass 2,048 + 7 and come back down to 2,048 while the head still has descriptors to pick, with small
+  // vectors waiting at the port at an edge between, or the case has not met the condition that it is written for.
+  task automatic check_cancelled_backlog_count(int since, int head_done, int ack_ids[$], int reopen_ids[int],
+                                               int small_ids[$]);
+    localparam int RANGE = 2048;
+    int head_last_pick;
+    int delta[];
+    int level;
+    int peak;
+    int peak_edge;
+    int band_first;
+    int band_last;
+    int band_edges;
+    int waiting_edges;
+    bit came_down;
+    if (head_done < 0) begin
+      fail("cancelled backlog: the head's last descriptor was never taken, so the backlog cannot be rebuilt");
+      return;
+    end
+    head_last_pick = head_done - 2;
+
+    // add each vector at its join and take off each pick
+    delta = new[head_done - since + 1];
+    foreach (ack_ids[index]) begin
+      int id;
+      int join_edge;
+      id = ack_ids[index];
+      if (!accepted(id)) continue;
+      if (reopen_ids.exists(id) && accepted(reopen_ids[id]) && accept_edge[reopen_ids[id]] > accept_edge[id] &&
+          accept_edge[reopen_ids[id]] <= accept_edge[id] + 5)
+        continue;
+      join_edge = accept_edge[id] + 6;
+      if (join_edge <= head_done) delta[join_edge - since] += declared_losses[id];
+    end
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since + 2 && descriptor_log[index].edge_number <= head_done + 2)
+        delta[descriptor_log[index].edge_number - 2 - since]--;
+
+    // follow the count while the head has descriptors left after the edge
+    level = 0;
+    peak = 0;
+    peak_edge = -1;
+    band_first = -1;
+    band_last = -1;
+    band_edges = 0;
+    waiting_edges = 0;
+    came_down = 0;
+    for (int edge_index = since; edge_index < head_last_pick; edge_index++) begin
+      bit waiting;
+      level += delta[edge_index - since];
+      if (level < 0) begin
+        fail($sformatf("cancelled backlog: the backlog rebuilt from the ports falls to %0d at edge %0d", level,
+                       edge_index));
+        return;
+      end
+      if (level > peak) begin
+        peak = level;
+        peak_edge = edge_index;
+      end
+      if (peak <= RANGE + 7) continue;
+      if (level <= RANGE) came_down = 1;
+      if (level < RANGE || level > RANGE + 7) continue;
+      if (band_first < 0) band_first = edge_index;
+      band_last = edge_index;
+      band_edges++;
+      waiting = 0;
+      foreach (small_ids[index])
+        if (offer_edge.exists(small_ids[index]) && offer_edge[small_ids[index]] <= edge_index &&
+            (!accepted(small_ids[index]) || accept_edge[small_ids[index]] >= edge_index))
+          waiting = 1;
+      if (waiting) waiting_edges++;
+    end
+    note($sformatf("backlog rebuilt from the ports: peak %0d at edge %0d, %0d to %0d at %0d edges from %0d to %0d %s",
+                   peak, peak_edge, RANGE, RANGE + 7, band_edges, band_first, band_last, "with the head live"));
+    note($sformatf("a small acknowledgment on offer at %0d of those edges", waiting_edges));
+    if (peak <= RANGE + 7)
+      fail($sformatf("cancelled backlog: the backlog rebuilt from the ports peaked at %0d, not past %0d", peak,
+                     RANGE + 7));
+    else if (!came_down)
+      fail($sformatf("cancelled backlog: the backlog rebuilt from the ports did not come back down to %0d %s", RANGE,
+                     "while the head had descriptors left"));
+    else if (waiting_edges == 0)
+      fail($sformatf("cancelled backlog: no small acknowledgment waited while the backlog was %0d to %0d %s", RANGE,
+                     RANGE + 7, "with the head live"));
+  endtask
+
   // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
   // The backlog takes off only the descriptors that are picked, so every cancelled vector stays in it until the
   // buffer empties. The head's 120 descriptors, the cancelled ones and one for each small vector behind the head run
@@ -2246,6 +2344,8 @@ module tx_scoreboard_tb;
     int since;
     int ack_id;
     int small_ids[$];
+    int ack_ids[$];
+    int reopen_ids[int];
     int low_before;
     int low;
     int beside_head;
@@ -2283,7 +2383,9 @@ module tx_scoreboard_tb;
       bit [23:0] last;
       last = planned_next[row] - 1;
       ack_id = send_ack(row, start[row], start[row], sack_bits(start[row], last, last), -1);
-      if (row != head_row && row < first_small) void'(open_row(row, start[row] + 500, path[row], ack_id, reopen_gap));
+      ack_ids.push_back(ack_id);
+      if (row != head_row && row < first_small)
+        reopen_ids[ack_id] = open_row(row, start[row] + 500, path[row], ack_id, reopen_gap);
       if (row >= first_small) small_ids.push_back(ack_id);
     end
 
@@ -2309,6 +2411,7 @@ module tx_scoreboard_tb;
       fail($sformatf("cancelled backlog: %0d small vectors accepted while the head held its entry, room for 7",
                      beside_head));
     drain();
+    check_cancelled_backlog_count(since, head_done, ack_ids, reopen_ids, small_ids);
 
     // every live descriptor once, none of a cancelled vector
     for (int offset = 0; offset < lost[head_row]; offset++)
