@@ -33,6 +33,10 @@ SIM_POPPY := poppy sim -f $(SIM_DIR)/poppy.f --top $(SIM_TOP) --threads 1 --time
 SIM_POPPY_START := $(SIM_POPPY) --two-state=random:$(SIM_START_SEED) --two-state-module tx_scoreboard
 SIM_FAILURE := BENCH FAIL|%Error|[Ee]rror:|ERROR|[Aa]ssertion failed
 
+# Run option that lets a run go on past failed RTL assertions, so that a bad case is judged by the bench's checks
+# at the ports, as in a netlist run
+SIM_CONTINUE := +verilator+error+limit+1000
+
 # Judge each log as sign-off does: the last BENCH line passes, nothing fails and the run exits cleanly.
 # Arguments: tool, command before the plusargs, runs, log name suffix, time budget in seconds or 0.
 define sim_runs
