@@ -1533,6 +1533,115 @@ module tx_scoreboard_tb;
     set_loss_distances(8);
   endtask
 
+  // descriptors of a row taken since an edge, against the exact list that the case derives
+  task automatic expect_descriptor_list(string label, int row, int since, word_t expected[$]);
+    word_t seen[$];
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] == row)
+        seen.push_back(descriptor_log[index].word);
+    for (int index = 0; index < seen.size() || index < expected.size(); index++) begin
+      if (index >= expected.size())
+        fail($sformatf("%s: descriptor %0d is %s, beyond the %0d expected", label, index,
+                       describe_descriptor(seen[index]), expected.size()));
+      else if (index >= seen.size())
+        fail($sformatf("%s: %s missing, %0d descriptors taken", label, describe_descriptor(expected[index]),
+                       seen.size()));
+      else if (seen[index] != expected[index])
+        fail($sformatf("%s: descriptor %0d is %s, expected %s", label, index, describe_descriptor(seen[index]),
+                       describe_descriptor(expected[index])));
+    end
+  endtask
+
+  // window updates of a row taken since an edge, against the one expected or none
+  task automatic expect_single_update(string label, int row, int since, bit present, word_t expected);
+    int seen;
+    word_t update;
+    seen = updates_seen(row, since);
+    update = last_update(row);
+    if (!present && seen != 0) fail($sformatf("%s: %0d window updates, expected none", label, seen));
+    if (present && seen != 1) fail($sformatf("%s: %0d window updates, expected one", label, seen));
+    if (present && seen == 1 && update != expected)
+      fail($sformatf("%s: %s, expected %s", label, describe_update(update), describe_update(expected)));
+  endtask
+
+  // one acknowledgment that moves the maximum of every path and declares losses on the even paths
+  // Path p carries offset 1 + PATHS r + p in rounds r = 0 to 5. The first acknowledgment takes the open's packet and
+  // SACKs round 1, so every path has a valid maximum in round 1. The second acknowledges round 0 of paths 0 and 1
+  // cumulatively and of the other odd paths selectively, and SACKs round 4 and round 3 except on paths 3 and 7. Every
+  // maximum then moves over the kept one to round 4. The loss distance is 2 PATHS on even paths and one more on odd
+  // ones, so that acknowledgment declares round 0 of the even paths from 2 up and round 2 of every even path, which
+  // lies exactly at the distance, and nothing on odd paths, whose round 2 lies one inside it. Once the odd paths'
+  // distance is lowered to 2 PATHS, a third acknowledgment with nothing new declares round 2 of each odd path, which
+  // shows that the second moved their maxima as well.
+  task automatic case_all_maxima_one_ack(int row, bit [23:0] start);
+    localparam int ROUNDS = 6;
+    int since;
+    int last;
+    bit [2:0] session;
+    bit [127:0] bitmap;
+    word_t none[$];
+    word_t second_list[$];
+    word_t third_list[$];
+    note($sformatf("one acknowledgment moves the maxima of all %0d paths, row %0d, base slot %0d", PATHS, row,
+                   start[6:0]));
+    for (int path = 0; path < PATHS; path++)
+      write_register(loss_distance_address(path), 2 * PATHS + path % 2);
+
+    // send one packet on every path in each round
+    void'(open_row(row, start, 0));
+    for (int offset = 1; offset <= ROUNDS * PATHS; offset++) void'(send_new(row, path_of(offset - 1)));
+    last = ROUNDS * PATHS;
+    settle();
+    session = model.session[row];
+
+    // take the open's packet and SACK round 1
+    since = edge_number;
+    void'(send_ack(row, start + 1, start + 1, sack_bits(start + 1, start + 1 + PATHS, start + 2 * PATHS)));
+    drain();
+    expect_descriptor_list("all maxima, first acknowledgment", row, since, none);
+    expect_single_update("all maxima, first acknowledgment", row, since, 1,
+                         update_word(connection(row), start + 1, session, 0, 0, last >= model.effective_limit()));
+
+    // acknowledge round 0 of paths 0, 1 and the odd paths, rounds 3 and 4 but round 3 of paths 3 and 7
+    bitmap = '0;
+    for (int offset = 1; offset <= last; offset++) begin
+      int round;
+      int path;
+      round = (offset - 1) / PATHS;
+      path = (offset - 1) % PATHS;
+      if (offset >= 3 &&
+          ((round == 0 && path % 2 == 1) || round == 1 || round == 4 || (round == 3 && path % 4 != 3)))
+        bitmap[offset - 3] = 1'b1;
+      if ((round == 0 && path >= 2 && path % 2 == 0) || (round == 2 && path % 2 == 0))
+        second_list.push_back(descriptor_word(connection(row), start + 24'(offset), 3'(path), session));
+      if (round == 2 && path % 2 == 1)
+        third_list.push_back(descriptor_word(connection(row), start + 24'(offset), 3'(path), session));
+    end
+    since = edge_number;
+    void'(send_ack(row, start + 3, start + 3, bitmap));
+    drain();
+    note($sformatf("second acknowledgment: %0d descriptors taken, %0d expected on the even paths",
+                   descriptors_since(row, since), second_list.size()));
+    expect_descriptor_list("all maxima, second acknowledgment", row, since, second_list);
+    expect_single_update("all maxima, second acknowledgment", row, since, 1,
+                         update_word(connection(row), start + 3, session, 0, 1, last - 2 >= model.effective_limit()));
+
+    // lower the odd paths' distance and repeat the base with no SACK
+    for (int path = 1; path < PATHS; path += 2) write_register(loss_distance_address(path), 2 * PATHS);
+    since = edge_number;
+    void'(send_ack(row, start + 3, start + 3, '0));
+    drain();
+    note($sformatf("third acknowledgment: %0d descriptors taken, %0d expected on the odd paths",
+                   descriptors_since(row, since), third_list.size()));
+    expect_descriptor_list("all maxima, third acknowledgment", row, since, third_list);
+    expect_single_update("all maxima, third acknowledgment", row, since, 0, '0);
+
+    // close the window
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    set_loss_distances(8);
+  endtask
+
   // random acknowledgments with reordering, holes and old cumulative PSNs
   task automatic case_random_sack_patterns(int first_row, int rows, int count, bit near_wrap);
     note($sformatf("random SACK patterns on rows %0d to %0d, %0d acknowledgments", first_row, first_row + rows - 1,
@@ -2838,6 +2947,8 @@ module tx_scoreboard_tb;
     case_repeated_ack(44, 24'h0D006E, 127, 110, 118, 2);
     note("phase: loss boundary of every path at every slot");
     case_loss_boundary_sweep(45);
+    note("phase: one acknowledgment moves the maxima of all paths");
+    case_all_maxima_one_ack(70, 24'h0E1075);
   endtask
 
   task automatic run_reorder();
@@ -3306,6 +3417,12 @@ module tx_scoreboard_tb;
                    engine.dropped));
   endtask
 
+  // the case of one acknowledgment that moves every maximum, alone, for a run by hand
+  task automatic run_all_maxima();
+    note("phase: one acknowledgment moves the maxima of all paths");
+    case_all_maxima_one_ack(70, 24'h0E1075);
+  endtask
+
   task automatic run_sessions();
     note("phase: reopens with stalled and queued words");
     case_reopen_stalled_update(1);
@@ -3338,6 +3455,7 @@ module tx_scoreboard_tb;
       "both_resets": run_both_resets();
       "random": run_random();
       "sessions": run_sessions();
+      "all_maxima": run_all_maxima();
       default: fail({"unknown test ", name});
     endcase
   endtask
