@@ -7,11 +7,13 @@ twelve register-file macros along its north edge and every port on its south and
 block's module name, ports, words, clocks, modes and timing budgets, so the integration notes of the four-path block
 hold for it except where this page says otherwise.
 
-The figures below come from the derivative's final layout as built at commit ``d32550a``, its hand-off views as
-``make handoff-8path`` wrote and checked them at commit ``31eae96``, and three sign-off runs on that layout at the same
-commit (``signoff run signoff/tx_scoreboard_8path.toml --only`` with ``rebuilt``, with
-``parasitics,corners,slack,clocks`` and with ``power,ir``). The run record Hand-off views of the eight-path
-derivative gives the checks and the commands.
+The figures below come from the derivative's final layout of commit ``1eb9524``, which repairs setup to 130 ps and
+hold to 6 ps on the floorplan of ``d32550a``. Its hand-off views were written and checked by ``make handoff-8path`` at
+commit ``636322f``. The port margins, power and static drop come from the sign-off run at commit ``1eb9524`` (``make
+signoff-8path``). The clock insertion figures are still those of the layout of ``d32550a``, from ``signoff run
+signoff/tx_scoreboard_8path.toml --only parasitics,corners,slack,clocks`` at commit ``31eae96``, because the run at
+``1eb9524`` had not written its clock figures yet. The two layouts differ only by the repair cells. The run record
+Hand-off views of the eight-path derivative gives the checks and the commands.
 
 Views
 -----
@@ -53,7 +55,7 @@ the views of one design only.
      - no
 
 Each timing model was written in a session of its own, with only that corner's libraries loaded, from the functional
-constraints without their ``set_driving_cell`` line. Each lies within 0.60 ps of the block's own timing at every
+constraints without their ``set_driving_cell`` line. Each lies within 0.84 ps of the block's own timing at every
 compared send, acknowledge, ready, retransmit and window-update port. As for the four-path block, the models carry
 the clock tree's insertion delay in their arcs, their checks include the 5% on-chip variation and their delay arcs do
 not, and they leave out the bounds on the register port's crossings and reset inputs. No model is written for scan
@@ -89,11 +91,11 @@ M6 straps 0.288 um wide at a pitch of 5.376 um, and three pairs of 0.504 um M5 s
 land on the M7 straps at the north and south edges, because the block has no pin on M8 or M9. Every strap end must be
 fed, because sign-off computed the block's drop with each pin as a source.
 
-On the testbench's ``workload`` run (6,272 ns at 800 MHz) the block draws 62.97 mW at SS, which is 99.9 mA through
+On the testbench's ``workload`` run (6,272 ns at 800 MHz) the block draws 62.85 mW at SS, which is 99.8 mA through
 each rail at 0.63 V. The twelve macros draw 53.32 mW of it, 4.43 to 4.46 mW each, which is their timing view's power
-and above the 2 mW a macro that the specification takes. The standard cells draw 9.65 mW, of which the clock tree
-takes 2.32 mW and leakage 2.22 mW. The ``power`` and ``ir`` checks of the sign-off run on ``31eae96`` give these
-figures, with each strap end as an ideal source:
+and above the 2 mW a macro that the specification takes. The standard cells draw 9.53 mW, of which the clock tree
+takes 2.27 mW and leakage 2.11 mW. The ``power`` and ``ir`` checks of the sign-off run at commit ``1eb9524`` give
+these figures, with each strap end as an ideal source:
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +106,13 @@ figures, with each strap end as an ideal source:
      - worst at
      - left of the 2% limit
    * - VDD
-     - 99.9 mA
-     - 1.32% (8.32 mV)
+     - 99.8 mA
+     - 1.32% (8.31 mV)
      - ``u_state/u_tag0_lo``, at (5.3, 94.6) um
      - 0.68% (4.3 mV)
    * - VSS
-     - 99.9 mA
-     - 1.03% (6.49 mV)
+     - 99.8 mA
+     - 1.03% (6.48 mV)
      - ``u_state/u_acked_lo``, at (79.4, 94.2) um
      - 0.97% (6.1 mV)
 
@@ -148,12 +150,14 @@ The clocks, resets and their minimum lengths are those of the four-path block. `
      - 1.8 ps
      - 1.9 ps
 
-These come from the ``clocks`` check of the sign-off run on ``31eae96``, which also gives 32.0 ps of clock skew and a
-clock-pin slew of at most 27.6 ps at TT. The insertion of ``core_clk`` is about 53 ps
-longer at SS than in the four-path block, so your tree must start the derivative's clock earlier than the released
-block's by that much to line its port registers up with the neighbours'. The port budgets count from the mean, and
-``-reference_pin`` in the integration constraints names a register near it
-(``u_scan/g_stored[2].tag0[40]$_DFF_P_/CLK`` for ``core_clk`` and ``u_reg/xaddr[12]$_DFFE_PP_/CLK`` for ``reg_clk``).
+These come from the ``clocks`` check of the sign-off run at commit ``31eae96`` on the layout of ``d32550a``, which
+also gives 32.0 ps of clock skew and a clock-pin slew of at most 27.6 ps at TT. The sign-off run at commit ``1eb9524``
+passed its ``clocks`` check, but had not written its figures yet. The insertion of ``core_clk`` is about 53 ps longer
+at SS than in the four-path block, so your tree must start the derivative's clock earlier than the released block's
+by that much to line its port registers up with the neighbours'. The port budgets count from the mean, and
+``-reference_pin`` in the integration constraints of ``636322f`` names a register near it in the layout of
+``1eb9524`` (``u_scan/g_stored[0].tag1[44]$_DFF_P_/CLK`` for ``core_clk`` and ``u_reg/reg_rdata[18]$_SDFFE_PP0P_/CLK``
+for ``reg_clk``).
 
 Scan
 ----
@@ -239,8 +243,8 @@ port. In shift mode every port has 4 ns outside. Drivers are taken as ``BUFx4_AS
 
 The table gives the worst slack of each interface after the setup and hold uncertainty, in ps. Each is the worst of
 the paths that start at an input of the interface or end at an output of it, as the ``slack`` check of the sign-off
-run on ``31eae96`` lists each endpoint's worst path. Hold slack came out the same in both modes, which take a minimum
-delay of 0 outside the block on the same clock arrivals.
+run at commit ``1eb9524`` lists each endpoint's worst path. Hold slack came out the same in both modes, which take a
+minimum delay of 0 outside the block on the same clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -253,99 +257,99 @@ delay of 0 outside the block on the same clock arrivals.
      - hold SS
      - hold FF
    * - send inputs (``send_valid``, ``send_data``)
-     - +364.6
-     - +539.5
-     - +5614.6
-     - +5789.5
-     - +51.9
-     - +17.3
+     - +374.0
+     - +546.3
+     - +5624.0
+     - +5796.3
+     - +53.0
+     - +15.8
    * - ``send_ready``
-     - +183.7
-     - +454.1
-     - +5433.7
-     - +5704.1
-     - +224.5
-     - +109.3
+     - +237.4
+     - +474.8
+     - +5487.4
+     - +5724.8
+     - +166.0
+     - +79.5
    * - acknowledge inputs (``ack_valid``, ``ack_data``)
-     - +281.2
-     - +451.2
-     - +5631.2
-     - +5801.2
-     - +56.4
-     - +15.3
+     - +285.4
+     - +446.9
+     - +5635.4
+     - +5796.9
+     - +72.4
+     - +23.6
    * - ``ack_ready``
-     - +260.9
-     - +436.2
-     - +5610.9
-     - +5786.2
-     - +244.1
-     - +115.9
+     - +263.3
+     - +442.8
+     - +5613.3
+     - +5792.8
+     - +246.3
+     - +107.7
    * - retransmit outputs (``rtx_valid``, ``rtx_data``)
-     - +482.2
-     - +613.9
-     - +5732.2
-     - +5863.9
-     - +149.8
-     - +65.7
+     - +488.6
+     - +609.7
+     - +5738.6
+     - +5859.7
+     - +132.6
+     - +62.2
    * - ``rtx_ready``
-     - +146.0
-     - +395.6
-     - +5396.0
-     - +5645.6
-     - +53.4
-     - +16.2
+     - +222.3
+     - +418.0
+     - +5432.3
+     - +5668.0
+     - +66.4
+     - +24.2
    * - window-update outputs (``wupd_valid``, ``wupd_data``)
-     - +424.0
-     - +556.2
-     - +5734.0
-     - +5866.2
-     - +141.5
-     - +61.0
+     - +403.7
+     - +536.2
+     - +5713.7
+     - +5846.2
+     - +132.0
+     - +60.9
    * - ``wupd_ready``
-     - +131.3
-     - +365.1
-     - +5441.3
-     - +5675.1
-     - +63.2
-     - +24.7
+     - +163.0
+     - +381.3
+     - +5473.0
+     - +5691.3
+     - +68.3
+     - +30.8
    * - register port inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
-     - +4382.8
-     - +4682.8
-     - +5382.8
-     - +5682.8
-     - +38.0
-     - +10.7
+     - +4325.1
+     - +4664.2
+     - +5325.1
+     - +5664.2
+     - +40.8
+     - +11.8
    * - register port outputs (``reg_ack``, ``reg_err``, ``reg_rdata``)
-     - +4701.7
-     - +4848.7
-     - +5701.7
-     - +5848.7
-     - +147.7
-     - +66.9
+     - +4696.3
+     - +4847.2
+     - +5696.3
+     - +5847.2
+     - +146.7
+     - +66.5
    * - ``scan_in``
-     - +453.9
-     - +586.5
-     - +5703.9
-     - +5836.5
-     - +46.2
-     - +13.2
+     - +429.4
+     - +580.3
+     - +5679.4
+     - +5830.3
+     - +50.2
+     - +14.9
    * - ``scan_out``
-     - +464.4
-     - +601.6
-     - +5714.4
-     - +5851.6
-     - +129.7
-     - +56.3
+     - +478.4
+     - +605.5
+     - +5728.4
+     - +5855.5
+     - +128.1
+     - +55.5
 
-The thinnest hold at a port is +10.7 ps at FF, from ``reg_wdata[24]`` to ``u_reg/xwdata[24]$_DFFE_PP_/D``, and on
-``core_clk`` +15.3 ps from ``ack_data[27]`` to ``u_align/a0_data[27]$_DFF_P_/D``. The worst hold path of the whole
-block at FF is the same in both modes, +7.7 ps from ``u_wupd/g_entry[6].word[33]$_DFF_P_/QN`` to the scan input of
-``u_wupd/g_entry[7].word[33]$_DFF_P_``, a scan path inside the window-update queue that no port reaches.
+The thinnest hold at a port is +11.8 ps at FF, from ``reg_wdata[26]`` to ``u_reg/xwdata[26]$_DFFE_PP_/D``, and on
+``core_clk`` +15.8 ps from ``send_data[7]`` to ``u_send/record[7]$_DFF_P_/D``. The worst hold path of the whole
+block at FF is the same in both modes, +8.6 ps from ``u_align/a2_acked[126]$_DFF_P_/QN`` to the scan input of
+``u_align/a2_acked[111]$_DFF_P_``, a scan path inside the acknowledge aligner that no port reaches.
 
 No top was built, so flat timing across the NIC was not run. At the top, the neighbours' own cells and wires take the
 place of the budgets' driver and load, and the top's tree sets the arrival at ``core_clk``, so flat timing will move
 these margins, hold at FF most of all. If you reserve 6 ps of each hold margin at FF for it, the register port's inputs
-keep 4.7 ps, ``scan_in`` 7.2 ps and every interface of ``core_clk`` at least 9.3 ps. Setup, with at least 131 ps at
+keep 5.8 ps, ``scan_in`` 8.9 ps and every interface of ``core_clk`` at least 9.8 ps. Setup, with at least 163 ps at
 SS in ``func``, is not at risk from it.
 
 What differs from the four-path block
@@ -385,16 +389,20 @@ What differs from the four-path block
      - ``handoff/``, ``make handoff``
      - ``handoff/8path/``, ``make handoff-8path``
 
-The four-path figures are those of release 1.0 (commit ``fc7282f``). The south pins, the straps' pitch and offset, the ports, words and budgets, and the neighbours' obligations are the
-same. The backlog rule of the plan (section Credits) is the same too, but one acknowledgment can now declare losses on
-eight paths, a vector of 8, which joins the scanner without stalling ``ack_ready`` only at an empty backlog.
+The four-path figures are those of release 1.0 (commit ``fc7282f``), and the derivative's insertion is that of the
+layout of ``d32550a``, as under Clocks and resets. The south pins, the straps' pitch and offset, the ports, words and
+budgets, and the neighbours' obligations are the same. The backlog rule of the plan (section Credits) is the same
+too, but one acknowledgment can now declare losses on eight paths, a vector of 8, which joins the scanner without
+stalling ``ack_ready`` only at an empty backlog.
 
 Open items
 ----------
 
-* The derivative is not signed off. Its last whole sign-off failed on one slew, which its ECO has since mended, and
-  only the layout and timing checks were run again.
+* The derivative is not signed off yet. Its whole sign-off is running again at commit ``1eb9524``. The last one
+  before it failed on one slew, which its ECO has since mended.
+* The clock insertion figures are those of the layout of ``d32550a`` until the sign-off run at commit ``1eb9524``
+  writes its own.
 * No top was built on the abstract and the models, so they were read back only by the project's own checks.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
-* The hold margins at FF are thin at the register port (+10.7 ps) and at ``scan_in`` (+13.2 ps).
+* The hold margins at FF are thin at the register port (+11.8 ps) and at ``scan_in`` (+14.9 ps).
 * The models have no derate on their delay arcs, so your constraints must apply it.

@@ -118,10 +118,55 @@ On the same layout and commit ``31eae96``, each run with four jobs and its own o
        typical-only view); static drop 1.32% (8.32 mV) on VDD and 1.03% on VSS
      - 53 min
 
-The integration notes of the eight-path derivative take their port margins, clock figures and power from these runs.
+The integration notes of the eight-path derivative took their port margins, clock figures and power from these
+runs until the layout of ``1eb9524``.
+
+Views of the layout of ``1eb9524``
+----------------------------------
+
+Commit ``1eb9524`` repairs setup to 130 ps and hold to 6 ps on the same floorplan, which adds repair cells but leaves
+the outline, pins and grid as they were. ``make handoff-8path`` wrote every view again from that layout, every check
+passed, and ``make handoff-update-8path`` copied the text views to ``handoff/8path/`` (commit ``636322f``). Against
+``31eae96``::
+
+    handoff/8path/tx_scoreboard_FF.lib    | 37368 ++++++++++++++++----------------
+    handoff/8path/tx_scoreboard_SS.lib    | 34846 ++++++++++++++---------------
+    handoff/8path/tx_scoreboard_TT.lib    | 36704 +++++++++++++++----------------
+    handoff/8path/tx_scoreboard_func.sdc  |  1724 +-
+    handoff/8path/tx_scoreboard_scan.txt  |    18 +-
+    handoff/8path/tx_scoreboard_shift.sdc |  1724 +-
+    6 files changed, 56217 insertions(+), 56167 deletions(-)
+
+The abstract is unchanged. In both constraint files only the ``-reference_pin`` of the port budgets moved, to the
+registers now nearest the mean insertion (``u_scan/g_stored[0].tag1[44]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_reg/reg_rdata[18]$_SDFFE_PP0P_/CLK`` on ``reg_clk``). The scan description changed only in the inversion counts
+of chains 3 to 10 and 13, each by an even number, so every chain keeps its length and sense. The models moved with
+the repair, and their comparison with the block still passed at every corner, with the largest difference in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``31eae96``
+     - ``636322f``
+   * - SS
+     - 0.60
+     - 0.57
+   * - TT
+     - 0.60
+     - 0.84, the late time of ``ack_ready`` (514.8 in the block, 515.6 in the model)
+   * - FF
+     - 0.27
+     - 0.33
+
+The send and acknowledge inputs still agree to 0.00 ps at every corner. The integration notes of the eight-path
+derivative now take their port margins, power and static drop from the sign-off run at commit ``1eb9524``. They keep
+the clock insertion figures of ``31eae96`` until that run writes its own.
 
 Not run
 -------
 
-No top was built on the abstract and the models. The derivative's whole sign-off was not run again, so its last
-verdict is still the one of its first full pass.
+No top was built on the abstract and the models. No ``--only rebuilt`` run has compared the views of ``636322f``
+with a build yet, because the configuration at ``1eb9524`` lists no ``[[rebuilt]]`` view. They are byte for byte the
+views in ``build/8path/handoff`` that the checks above passed on. The derivative's whole sign-off is running again at
+commit ``1eb9524`` and had given no verdict when this record was written.
