@@ -1544,8 +1544,8 @@ module tx_scoreboard_tb;
         fail($sformatf("%s: descriptor %0d is %s, beyond the %0d expected", label, index,
                        describe_descriptor(seen[index]), expected.size()));
       else if (index >= seen.size())
-        fail($sformatf("%s: %s missing, %0d descriptors taken", label, describe_descriptor(expected[index]),
-                       seen.size()));
+        fail($sformatf("%s: descriptor %0d should be %s, only %0d taken", label, index,
+                       describe_descriptor(expected[index]), seen.size()));
       else if (seen[index] != expected[index])
         fail($sformatf("%s: descriptor %0d is %s, expected %s", label, index, describe_descriptor(seen[index]),
                        describe_descriptor(expected[index])));
