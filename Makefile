@@ -48,6 +48,7 @@ include tech/tech.mk
 include tools/tools.mk
 include tools/sim.mk
 include tb/sweep.mk
+include tb/bench_bad.mk
 include scripts/scan.mk
 include model/model.mk
 -include flow/flow.mk
