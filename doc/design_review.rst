@@ -154,7 +154,9 @@ plan's Outputs, Credits, Sessions and Pipeline sections by a reader who had not 
        400 cycles. The 11-bit backlog wraps, reads 7 while the buffer is full, and eight vectors are refused.
      - serious
      - A carry out of the backlog holds it long until the buffer empties.
-     - ``backpressure``: ``case_cancelled_backlog``, judged at the ports, which fails when the hold is removed
+     - ``backpressure``: ``case_cancelled_backlog``, judged at the ports, with the backlog rebuilt from the ports
+       held to the wrap. It fails when the hold is removed (``make bench-bad-hold``) and when its reopen window is
+       moved (``make bench-bad-window``).
    * - D2
      - The pick fed the backlog adder's carry, and the new compare ran 242 ps short in synthesis before repair.
      - minor
