@@ -455,6 +455,8 @@ module tx_scoreboard_tb;
   int item_count = 0;
   int last_directed = -1;
   int accept_edge[int];
+  int offer_edge[int];
+  int declared_losses[int];
   bit send_driving = 0;
   bit ack_driving = 0;
   bit random_inputs = 0;
@@ -718,13 +720,18 @@ module tx_scoreboard_tb;
         if (item.from_engine) engine.send_accepted(sample_send_data, edge_number);
       end
     end
+    if (!random_inputs && sample_ack_valid === 1'b1 && ack_items.size() > 0 && !offer_edge.exists(ack_items[0].id))
+      offer_edge[ack_items[0].id] = edge_number;
     if (!random_inputs && sample_ack_valid === 1'b1 && sample_ack_ready === 1'b1) begin
+      int lost_before;
       item = ack_items.pop_front();
       ack_driving = 0;
       accept_edge[item.id] = edge_number;
       acks_accepted++;
       if (trace) note({"accepted ", describe_ack(sample_ack_data)});
+      lost_before = model.counter[LOST];
       if (armed && core_phase == RUNNING) model.acknowledge(sample_ack_data, edge_number);
+      declared_losses[item.id] = model.counter[LOST] - lost_before;
     end
     model.note_update_output(edge_number, sample_wupd_valid === 1'b1);
     if (sample_send_ready !== 1'b1) send_ready_low++;
@@ -1526,6 +1533,115 @@ module tx_scoreboard_tb;
     set_loss_distances(8);
   endtask
 
+  // descriptors of a row taken since an edge, against the exact list that the case derives
+  task automatic expect_descriptor_list(string label, int row, int since, word_t expected[$]);
+    word_t seen[$];
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since && descriptor_log[index].word[6:0] == row)
+        seen.push_back(descriptor_log[index].word);
+    for (int index = 0; index < seen.size() || index < expected.size(); index++) begin
+      if (index >= expected.size())
+        fail($sformatf("%s: descriptor %0d is %s, beyond the %0d expected", label, index,
+                       describe_descriptor(seen[index]), expected.size()));
+      else if (index >= seen.size())
+        fail($sformatf("%s: descriptor %0d should be %s, only %0d taken", label, index,
+                       describe_descriptor(expected[index]), seen.size()));
+      else if (seen[index] != expected[index])
+        fail($sformatf("%s: descriptor %0d is %s, expected %s", label, index, describe_descriptor(seen[index]),
+                       describe_descriptor(expected[index])));
+    end
+  endtask
+
+  // window updates of a row taken since an edge, against the one expected or none
+  task automatic expect_single_update(string label, int row, int since, bit present, word_t expected);
+    int seen;
+    word_t update;
+    seen = updates_seen(row, since);
+    update = last_update(row);
+    if (!present && seen != 0) fail($sformatf("%s: %0d window updates, expected none", label, seen));
+    if (present && seen != 1) fail($sformatf("%s: %0d window updates, expected one", label, seen));
+    if (present && seen == 1 && update != expected)
+      fail($sformatf("%s: %s, expected %s", label, describe_update(update), describe_update(expected)));
+  endtask
+
+  // one acknowledgment that moves the maximum of every path and declares losses on the even paths
+  // Path p carries offset 1 + PATHS r + p in rounds r = 0 to 5. The first acknowledgment takes the open's packet and
+  // SACKs round 1, so every path has a valid maximum in round 1. The second acknowledges round 0 of paths 0 and 1
+  // cumulatively and of the other odd paths selectively, and SACKs round 4 and round 3 except on paths 3 and 7. Every
+  // maximum then moves over the kept one to round 4. The loss distance is 2 PATHS on even paths and one more on odd
+  // ones, so that acknowledgment declares round 0 of the even paths from 2 up and round 2 of every even path, which
+  // lies exactly at the distance, and nothing on odd paths, whose round 2 lies one inside it. Once the odd paths'
+  // distance is lowered to 2 PATHS, a third acknowledgment with nothing new declares round 2 of each odd path, which
+  // shows that the second moved their maxima as well.
+  task automatic case_all_maxima_one_ack(int row, bit [23:0] start);
+    localparam int ROUNDS = 6;
+    int since;
+    int last;
+    bit [2:0] session;
+    bit [127:0] bitmap;
+    word_t none[$];
+    word_t second_list[$];
+    word_t third_list[$];
+    note($sformatf("one acknowledgment moves the maxima of all %0d paths, row %0d, base slot %0d", PATHS, row,
+                   start[6:0]));
+    for (int path = 0; path < PATHS; path++)
+      write_register(loss_distance_address(path), 2 * PATHS + path % 2);
+
+    // send one packet on every path in each round
+    void'(open_row(row, start, 0));
+    for (int offset = 1; offset <= ROUNDS * PATHS; offset++) void'(send_new(row, path_of(offset - 1)));
+    last = ROUNDS * PATHS;
+    settle();
+    session = model.session[row];
+
+    // take the open's packet and SACK round 1
+    since = edge_number;
+    void'(send_ack(row, start + 1, start + 1, sack_bits(start + 1, start + 1 + PATHS, start + 2 * PATHS)));
+    drain();
+    expect_descriptor_list("all maxima, first acknowledgment", row, since, none);
+    expect_single_update("all maxima, first acknowledgment", row, since, 1,
+                         update_word(connection(row), start + 1, session, 0, 0, last >= model.effective_limit()));
+
+    // acknowledge round 0 of paths 0, 1 and the odd paths, rounds 3 and 4 but round 3 of paths 3 and 7
+    bitmap = '0;
+    for (int offset = 1; offset <= last; offset++) begin
+      int round;
+      int path;
+      round = (offset - 1) / PATHS;
+      path = (offset - 1) % PATHS;
+      if (offset >= 3 &&
+          ((round == 0 && path % 2 == 1) || round == 1 || round == 4 || (round == 3 && path % 4 != 3)))
+        bitmap[offset - 3] = 1'b1;
+      if ((round == 0 && path >= 2 && path % 2 == 0) || (round == 2 && path % 2 == 0))
+        second_list.push_back(descriptor_word(connection(row), start + 24'(offset), 3'(path), session));
+      if (round == 2 && path % 2 == 1)
+        third_list.push_back(descriptor_word(connection(row), start + 24'(offset), 3'(path), session));
+    end
+    since = edge_number;
+    void'(send_ack(row, start + 3, start + 3, bitmap));
+    drain();
+    note($sformatf("second acknowledgment: %0d descriptors taken, %0d expected on the even paths",
+                   descriptors_since(row, since), second_list.size()));
+    expect_descriptor_list("all maxima, second acknowledgment", row, since, second_list);
+    expect_single_update("all maxima, second acknowledgment", row, since, 1,
+                         update_word(connection(row), start + 3, session, 0, 1, last - 2 >= model.effective_limit()));
+
+    // lower the odd paths' distance and repeat the base with no SACK
+    for (int path = 1; path < PATHS; path += 2) write_register(loss_distance_address(path), 2 * PATHS);
+    since = edge_number;
+    void'(send_ack(row, start + 3, start + 3, '0));
+    drain();
+    note($sformatf("third acknowledgment: %0d descriptors taken, %0d expected on the odd paths",
+                   descriptors_since(row, since), third_list.size()));
+    expect_descriptor_list("all maxima, third acknowledgment", row, since, third_list);
+    expect_single_update("all maxima, third acknowledgment", row, since, 0, '0);
+
+    // close the window
+    void'(send_ack(row, planned_next[row], planned_next[row], '0));
+    drain();
+    set_loss_distances(8);
+  endtask
+
   // random acknowledgments with reordering, holes and old cumulative PSNs
   task automatic case_random_sack_patterns(int first_row, int rows, int count, bit near_wrap);
     note($sformatf("random SACK patterns on rows %0d to %0d, %0d acknowledgments", first_row, first_row + rows - 1,
@@ -2228,6 +2344,97 @@ module tx_scoreboard_tb;
     for (int path = 4; path < 8; path++) write_register(loss_distance_address(path_of(path)), 8);
   endtask
 
+  // rebuild the scanner backlog from the ports and check that it passed the range of its count
+  // A loss vector joins six edges after its acknowledgment's handshake and adds the losses that the acknowledgment
+  // declares, unless an open of its row is accepted one to five edges after the handshake and cancels the operation
+  // first. A cancelled vector that has joined stays in the count. With rtx_ready high and the descriptor queue
+  // empty, a descriptor taken at edge t was picked at edge t - 2, as the latency of 8 cycles implies. The count
+  // must pass 2,048 + 7 and come back down to 2,048 while the head still has descriptors to pick, with small
+  // vectors waiting at the port at an edge between, or the case has not met the condition that it is written for.
+  task automatic check_cancelled_backlog_count(int since, int head_done, int ack_ids[$], int reopen_ids[int],
+                                               int small_ids[$]);
+    localparam int RANGE = 2048;
+    int head_last_pick;
+    int delta[];
+    int level;
+    int peak;
+    int peak_edge;
+    int band_first;
+    int band_last;
+    int band_edges;
+    int waiting_edges;
+    bit came_down;
+    if (head_done < 0) begin
+      fail("cancelled backlog: the head's last descriptor was never taken, so the backlog cannot be rebuilt");
+      return;
+    end
+    head_last_pick = head_done - 2;
+
+    // add each vector at its join and take off each pick
+    delta = new[head_done - since + 1];
+    foreach (ack_ids[index]) begin
+      int id;
+      int join_edge;
+      id = ack_ids[index];
+      if (!accepted(id)) continue;
+      if (reopen_ids.exists(id) && accepted(reopen_ids[id]) && accept_edge[reopen_ids[id]] > accept_edge[id] &&
+          accept_edge[reopen_ids[id]] <= accept_edge[id] + 5)
+        continue;
+      join_edge = accept_edge[id] + 6;
+      if (join_edge <= head_done) delta[join_edge - since] += declared_losses[id];
+    end
+    foreach (descriptor_log[index])
+      if (descriptor_log[index].edge_number >= since + 2 && descriptor_log[index].edge_number <= head_done + 2)
+        delta[descriptor_log[index].edge_number - 2 - since]--;
+
+    // follow the count while the head has descriptors left after the edge
+    level = 0;
+    peak = 0;
+    peak_edge = -1;
+    band_first = -1;
+    band_last = -1;
+    band_edges = 0;
+    waiting_edges = 0;
+    came_down = 0;
+    for (int edge_index = since; edge_index < head_last_pick; edge_index++) begin
+      bit waiting;
+      level += delta[edge_index - since];
+      if (level < 0) begin
+        fail($sformatf("cancelled backlog: the backlog rebuilt from the ports falls to %0d at edge %0d", level,
+                       edge_index));
+        return;
+      end
+      if (level > peak) begin
+        peak = level;
+        peak_edge = edge_index;
+      end
+      if (peak <= RANGE + 7) continue;
+      if (level <= RANGE) came_down = 1;
+      if (level < RANGE || level > RANGE + 7) continue;
+      if (band_first < 0) band_first = edge_index;
+      band_last = edge_index;
+      band_edges++;
+      waiting = 0;
+      foreach (small_ids[index])
+        if (offer_edge.exists(small_ids[index]) && offer_edge[small_ids[index]] <= edge_index &&
+            (!accepted(small_ids[index]) || accept_edge[small_ids[index]] >= edge_index))
+          waiting = 1;
+      if (waiting) waiting_edges++;
+    end
+    note($sformatf("backlog rebuilt from the ports: peak %0d at edge %0d, %0d to %0d at %0d edges from %0d to %0d %s",
+                   peak, peak_edge, RANGE, RANGE + 7, band_edges, band_first, band_last, "with the head live"));
+    note($sformatf("a small acknowledgment on offer at %0d of those edges", waiting_edges));
+    if (peak <= RANGE + 7)
+      fail($sformatf("cancelled backlog: the backlog rebuilt from the ports peaked at %0d, not past %0d", peak,
+                     RANGE + 7));
+    else if (!came_down)
+      fail($sformatf("cancelled backlog: the backlog rebuilt from the ports did not come back down to %0d %s", RANGE,
+                     "while the head had descriptors left"));
+    else if (waiting_edges == 0)
+      fail($sformatf("cancelled backlog: no small acknowledgment waited while the backlog was %0d to %0d %s", RANGE,
+                     RANGE + 7, "with the head live"));
+  endtask
+
   // long loss vectors cancelled by opens while one live vector is scanned, past the range of the backlog count
   // The backlog takes off only the descriptors that are picked, so every cancelled vector stays in it until the
   // buffer empties. The head's 120 descriptors, the cancelled ones and one for each small vector behind the head run
@@ -2246,6 +2453,8 @@ module tx_scoreboard_tb;
     int since;
     int ack_id;
     int small_ids[$];
+    int ack_ids[$];
+    int reopen_ids[int];
     int low_before;
     int low;
     int beside_head;
@@ -2283,7 +2492,9 @@ module tx_scoreboard_tb;
       bit [23:0] last;
       last = planned_next[row] - 1;
       ack_id = send_ack(row, start[row], start[row], sack_bits(start[row], last, last), -1);
-      if (row != head_row && row < first_small) void'(open_row(row, start[row] + 500, path[row], ack_id, reopen_gap));
+      ack_ids.push_back(ack_id);
+      if (row != head_row && row < first_small)
+        reopen_ids[ack_id] = open_row(row, start[row] + 500, path[row], ack_id, reopen_gap);
       if (row >= first_small) small_ids.push_back(ack_id);
     end
 
@@ -2309,6 +2520,7 @@ module tx_scoreboard_tb;
       fail($sformatf("cancelled backlog: %0d small vectors accepted while the head held its entry, room for 7",
                      beside_head));
     drain();
+    check_cancelled_backlog_count(since, head_done, ack_ids, reopen_ids, small_ids);
 
     // every live descriptor once, none of a cancelled vector
     for (int offset = 0; offset < lost[head_row]; offset++)
@@ -2735,6 +2947,8 @@ module tx_scoreboard_tb;
     case_repeated_ack(44, 24'h0D006E, 127, 110, 118, 2);
     note("phase: loss boundary of every path at every slot");
     case_loss_boundary_sweep(45);
+    note("phase: one acknowledgment moves the maxima of all paths");
+    case_all_maxima_one_ack(70, 24'h0E1075);
   endtask
 
   task automatic run_reorder();
@@ -3203,6 +3417,12 @@ module tx_scoreboard_tb;
                    engine.dropped));
   endtask
 
+  // the case of one acknowledgment that moves every maximum, alone, for a run by hand
+  task automatic run_all_maxima();
+    note("phase: one acknowledgment moves the maxima of all paths");
+    case_all_maxima_one_ack(70, 24'h0E1075);
+  endtask
+
   task automatic run_sessions();
     note("phase: reopens with stalled and queued words");
     case_reopen_stalled_update(1);
@@ -3235,6 +3455,7 @@ module tx_scoreboard_tb;
       "both_resets": run_both_resets();
       "random": run_random();
       "sessions": run_sessions();
+      "all_maxima": run_all_maxima();
       default: fail({"unknown test ", name});
     endcase
   endtask
