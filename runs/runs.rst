@@ -177,3 +177,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0 at each of the four placements, 37 in the bad case
      - 57.2% utilization at the end, 72,501 standard cells
      - Routing margin at the macro pins of the eight-path derivative
+   * - eight-path derivative, whole sign-off, recorded
+     - ``1eb9524``
+     - GDS and the whole sign-off with ``--record``: SIGNOFF PASS, four planted faults caught
+     - +153.5 (SS, ``func``)
+     - 0
+     - +8.6 at FF, +32.4 at SS
+     - none over the real capacity
+     - 0
+     - 10,547.8, 57.2% utilization at the end
+     - Whole sign-off of the eight-path derivative
