@@ -48,6 +48,7 @@ include tech/tech.mk
 include tools/tools.mk
 include tools/sim.mk
 include tb/sweep.mk
+include tb/bench_bad.mk
 include scripts/scan.mk
 include model/model.mk
 -include flow/flow.mk
@@ -92,9 +93,7 @@ test: $(TECH_STAMP)
 # then judges everything else in both modes and at both corners.
 .PHONY: signoff own-checks
 
-# The derivative has no hand-off views until its release.
-OWN_CHECKS := stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state \
-              $(if $(VARIANT),,handoff)
+OWN_CHECKS := stack-check layout-figures layout-pictures scan-shift scan-shift-bad bench-four-state handoff
 
 own-checks: flow-final
 	$(MAKE) $(OWN_CHECKS)

@@ -147,3 +147,43 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 56.5% utilization at the end
      - First full pass of the eight-path derivative
+   * - eight-path derivative, hand-off views
+     - ``31eae96``, layout of ``d32550a``
+     - abstract, models, constraints, scan description; sign-off rebuilt, slack, clocks, power and IR
+     - +104.2 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +24.8 at SS
+     - not judged
+     - not judged
+     - unchanged
+     - Hand-off views of the eight-path derivative
+   * - eight-path derivative, M5 strips in the pin columns
+     - ``d32550a``
+     - GDS; sign-off slack, electrical and routing
+     - +104.2 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +24.8 at SS
+     - none over the real capacity
+     - 0, and 0 at the placement that gave 37
+     - not read
+     - Routing margin at the macro pins of the eight-path derivative
+   * - eight-path derivative, setup repaired to 130 ps and hold to 6 ps
+     - ``1eb9524``, cases at ``2615e47``
+     - GDS; sign-off slack, electrical and routing; routing at three more placements
+     - +153.5 (SS, ``func``)
+     - 0
+     - +8.6 at FF, +32.4 at SS
+     - none over the real capacity
+     - 0 at each of the four placements, 37 in the bad case
+     - 57.2% utilization at the end, 72,501 standard cells
+     - Routing margin at the macro pins of the eight-path derivative
+   * - eight-path derivative, whole sign-off, recorded
+     - ``1eb9524``
+     - GDS and the whole sign-off with ``--record``: SIGNOFF PASS, four planted faults caught
+     - +153.5 (SS, ``func``)
+     - 0
+     - +8.6 at FF, +32.4 at SS
+     - none over the real capacity
+     - 0
+     - 10,547.8, 57.2% utilization at the end
+     - Whole sign-off of the eight-path derivative
