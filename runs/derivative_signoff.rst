@@ -5,7 +5,7 @@ Whole sign-off of the eight-path derivative
 strips in its pin columns and its setup and hold repaired to 130 and 6 ps (run record Routing margin at the macro pins
 of the eight-path derivative). The project's own scripts ran first (stack check, layout figures, pictures, scan shift
 through all 16 chains with its bad case, the four-state bench), then the sign-off command with ``-j 8``. The machine
-has 15 cores and 47 GiB. Two helper runs of the sign-off command on the same layout, a few flows of the routing margin
+has 15 cores and 47 GiB. Two other runs of the sign-off command on the same layout, a few flows of the routing margin
 cases and, from 18:14, a CI run shared it, so the times below are those of a loaded machine.
 
 Checks
