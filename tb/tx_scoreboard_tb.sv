@@ -3440,25 +3440,120 @@ module tx_scoreboard_tb;
     case_acknowledgment_with_open(100);
   endtask
 
-  // Start one run by its name
+  // Start one run by its name and wait for its end
+  // Each run stands in a process of its own below, so that Verilator makes each a function of its own instead of
+  // one function that holds every run: the bench then builds in a fraction of the time. The processes wait on a
+  // level, since a run that starts without a power-on reset is requested at time zero.
+  typedef enum {
+    RUN_WORKLOAD, RUN_SAME_CONN, RUN_LATENCY, RUN_REORDER, RUN_WRAP_WINDOW, RUN_BACKPRESSURE, RUN_REGISTERS,
+    RUN_CORE_RESET, RUN_REG_RESET, RUN_BOTH_RESETS, RUN_RANDOM, RUN_SESSIONS, RUN_ALL_MAXIMA
+  } run_kind_t;
+
+  run_kind_t run_kind;
+  int run_count = 0;
+  int runs_ended = 0;
+
   task automatic run_named(string name);
     case (name)
-      "workload": run_workload();
-      "same_conn": run_same_conn();
-      "latency": run_latency();
-      "reorder": run_reorder();
-      "wrap_window": run_wrap_window();
-      "backpressure": run_backpressure();
-      "registers": run_registers();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "both_resets": run_both_resets();
-      "random": run_random();
-      "sessions": run_sessions();
-      "all_maxima": run_all_maxima();
-      default: fail({"unknown test ", name});
+      "workload": run_kind = RUN_WORKLOAD;
+      "same_conn": run_kind = RUN_SAME_CONN;
+      "latency": run_kind = RUN_LATENCY;
+      "reorder": run_kind = RUN_REORDER;
+      "wrap_window": run_kind = RUN_WRAP_WINDOW;
+      "backpressure": run_kind = RUN_BACKPRESSURE;
+      "registers": run_kind = RUN_REGISTERS;
+      "core_reset": run_kind = RUN_CORE_RESET;
+      "reg_reset": run_kind = RUN_REG_RESET;
+      "both_resets": run_kind = RUN_BOTH_RESETS;
+      "random": run_kind = RUN_RANDOM;
+      "sessions": run_kind = RUN_SESSIONS;
+      "all_maxima": run_kind = RUN_ALL_MAXIMA;
+      default: begin
+        fail({"unknown test ", name});
+        return;
+      end
     endcase
+    run_count++;
+    wait (runs_ended == run_count);
   endtask
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_WORKLOAD);
+    run_workload();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_SAME_CONN);
+    run_same_conn();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_LATENCY);
+    run_latency();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_REORDER);
+    run_reorder();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_WRAP_WINDOW);
+    run_wrap_window();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_BACKPRESSURE);
+    run_backpressure();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_REGISTERS);
+    run_registers();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_CORE_RESET);
+    run_core_reset();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_REG_RESET);
+    run_reg_reset();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_BOTH_RESETS);
+    run_both_resets();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_RANDOM);
+    run_random();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_SESSIONS);
+    run_sessions();
+    runs_ended = run_count;
+  end
+
+  initial forever begin
+    wait (runs_ended != run_count && run_kind == RUN_ALL_MAXIMA);
+    run_all_maxima();
+    runs_ended = run_count;
+  end
 
   // watchdog, clocks and the run
   initial begin
