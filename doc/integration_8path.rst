@@ -9,11 +9,9 @@ hold for it except where this page says otherwise.
 
 The figures below come from the derivative's final layout of commit ``1eb9524``, which repairs setup to 130 ps and
 hold to 6 ps on the floorplan of ``d32550a``. Its hand-off views were written and checked by ``make handoff-8path`` at
-commit ``636322f``. The port margins, power and static drop come from the sign-off run at commit ``1eb9524`` (``make
-signoff-8path``). The clock insertion figures are still those of the layout of ``d32550a``, from ``signoff run
-signoff/tx_scoreboard_8path.toml --only parasitics,corners,slack,clocks`` at commit ``31eae96``, because the run at
-``1eb9524`` had not written its clock figures yet. The two layouts differ only by the repair cells. The run record
-Hand-off views of the eight-path derivative gives the checks and the commands.
+commit ``636322f``. The port margins, clock insertion, power and static drop come from the sign-off run at commit
+``1eb9524`` (``make signoff-8path``, run record Whole sign-off of the eight-path derivative). The run record Hand-off
+views of the eight-path derivative gives the checks and the commands.
 
 Views
 -----
@@ -134,27 +132,27 @@ The clocks, resets and their minimum lengths are those of the four-path block. `
      - TT
      - FF
    * - mean insertion of ``core_clk`` at its 458 port registers
-     - 349.7 ps
-     - 262.0 ps
-     - 212.3 ps
+     - 346.1 ps
+     - 260.5 ps
+     - 211.8 ps
    * - farthest ``core_clk`` port register from that mean
-     - 10.7 ps
-     - 7.7 ps
-     - 6.5 ps
+     - 20.6 ps
+     - 16.4 ps
+     - 13.8 ps
    * - mean insertion of ``reg_clk`` at its 85 port registers
-     - 82.8 ps
-     - 59.7 ps
-     - 47.3 ps
+     - 84.7 ps
+     - 61.0 ps
+     - 48.4 ps
    * - farthest ``reg_clk`` port register from that mean
-     - 1.9 ps
+     - 2.6 ps
+     - 2.0 ps
      - 1.8 ps
-     - 1.9 ps
 
-These come from the ``clocks`` check of the sign-off run at commit ``31eae96`` on the layout of ``d32550a``, which
-also gives 32.0 ps of clock skew and a clock-pin slew of at most 27.6 ps at TT. The sign-off run at commit ``1eb9524``
-passed its ``clocks`` check, but had not written its figures yet. The insertion of ``core_clk`` is about 53 ps longer
-at SS than in the four-path block, so your tree must start the derivative's clock earlier than the released block's
-by that much to line its port registers up with the neighbours'. The port budgets count from the mean, and
+These come from the ``clocks`` check of the sign-off run at commit ``1eb9524``, which also gives 39.8 ps of clock
+skew and a clock-pin slew of at most 26.3 ps at TT. The farthest port register is ``u_send/open_valid[7]`` at every
+corner, early by the amounts above. The insertion of ``core_clk`` is about 49 ps longer at SS than in the four-path
+block, so your tree must start the derivative's clock earlier than the released block's by that much to line its
+port registers up with the neighbours'. The port budgets count from the mean, and
 ``-reference_pin`` in the integration constraints of ``636322f`` names a register near it in the layout of
 ``1eb9524`` (``u_scan/g_stored[0].tag1[44]$_DFF_P_/CLK`` for ``core_clk`` and ``u_reg/reg_rdata[18]$_SDFFE_PP0P_/CLK``
 for ``reg_clk``).
@@ -384,13 +382,13 @@ What differs from the four-path block
      - 13,790, 914
    * - mean insertion of ``core_clk`` at the port registers, SS
      - 297 ps
-     - 349.7 ps
+     - 346.1 ps
    * - hand-off views
      - ``handoff/``, ``make handoff``
      - ``handoff/8path/``, ``make handoff-8path``
 
-The four-path figures are those of release 1.0 (commit ``fc7282f``), and the derivative's insertion is that of the
-layout of ``d32550a``, as under Clocks and resets. The south pins, the straps' pitch and offset, the ports, words and
+The four-path figures are those of release 1.0 (commit ``fc7282f``), and the derivative's are those of the layout of
+``1eb9524``. The south pins, the straps' pitch and offset, the ports, words and
 budgets, and the neighbours' obligations are the same. The backlog rule of the plan (section Credits) is the same
 too, but one acknowledgment can now declare losses on eight paths, a vector of 8, which joins the scanner without
 stalling ``ack_ready`` only at an empty backlog.
@@ -398,10 +396,8 @@ stalling ``ack_ready`` only at an empty backlog.
 Open items
 ----------
 
-* The derivative is not signed off yet. Its whole sign-off is running again at commit ``1eb9524``. The last one
-  before it failed on one slew, which its ECO has since mended.
-* The clock insertion figures are those of the layout of ``d32550a`` until the sign-off run at commit ``1eb9524``
-  writes its own.
+* The derivative's whole sign-off passed at commit ``1eb9524`` with ``--record``. Its release run from a fresh clone
+  is the one that signs it off.
 * No top was built on the abstract and the models, so they were read back only by the project's own checks.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
 * The hold margins at FF are thin at the register port (+11.8 ps) and at ``scan_in`` (+14.9 ps).
