@@ -187,3 +187,43 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 10,547.8, 57.2% utilization at the end
      - Whole sign-off of the eight-path derivative
+   * - bench cases of the backlog wrap and of all maxima, with their bad cases
+     - ``95c171c``
+     - bench at four and eight paths, ``make bench-bad`` and ``bench-bad-8path``: each bad input refused
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - unchanged
+     - Bench cases for the backlog wrap and for every path's maximum
+   * - bench in one process per run, both designs
+     - ``fb647f3``
+     - sign-off's bench check: 16 of 16, same logs and figures, built in about 3 minutes instead of about 40
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - unchanged
+     - Release 1.1
+   * - release 1.1, eight-path derivative, fresh clone
+     - ``ffb7a5b``
+     - GDS, hand-off views and the whole sign-off with the release bars: SIGNOFF PASS
+     - +153.5 (SS, ``func``)
+     - 0
+     - +8.6 at FF, +32.4 at SS
+     - none over the real capacity
+     - 0
+     - 10,547.8, 57.2% utilization at the end
+     - Release 1.1
+   * - release 1.1, released block, fresh clone
+     - ``ffb7a5b``
+     - GDS, hand-off views and the whole sign-off with the release bars: SIGNOFF PASS
+     - +108.9 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +29.6 at SS
+     - none over the real capacity
+     - 0
+     - 8,846.4, 56.8% utilization at the end
+     - Release 1.1
