@@ -11,7 +11,9 @@ The figures below come from the derivative's final layout of commit ``1eb9524``,
 hold to 6 ps on the floorplan of ``d32550a``. Its hand-off views were written and checked by ``make handoff-8path`` at
 commit ``636322f``. The port margins, clock insertion, power and static drop come from the sign-off run at commit
 ``1eb9524`` (``make signoff-8path``, run record Whole sign-off of the eight-path derivative). The run record Hand-off
-views of the eight-path derivative gives the checks and the commands.
+views of the eight-path derivative gives the checks and the commands. The release run of commit ``ffb7a5b``
+(release 1.1) rebuilt the same layout and views from a fresh clone and signed the derivative off with the release
+bars (run record Release 1.1).
 
 Views
 -----
@@ -396,8 +398,6 @@ stalling ``ack_ready`` only at an empty backlog.
 Open items
 ----------
 
-* The derivative's whole sign-off passed at commit ``1eb9524`` with ``--record``. Its release run from a fresh clone
-  is the one that signs it off.
 * No top was built on the abstract and the models, so they were read back only by the project's own checks.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
 * The hold margins at FF are thin at the register port (+11.8 ps) and at ``scan_in`` (+14.9 ps).
