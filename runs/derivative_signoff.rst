@@ -150,3 +150,9 @@ The hand-off views of the derivative and their ``[[rebuilt]]`` entries came afte
 none. Release 1.1 (the release bars from a fresh clone for both designs, and the tag) was not run: at the times above,
 a whole run with its faults takes about four hours here, and the two release runs need one of those each, two at a
 time at most.
+
+After the run
+-------------
+
+The bench was then split into one process per run (commit ``fb647f3``), which the simulator builds in about three
+minutes, and both release runs of ``ffb7a5b`` passed with the hand-off views compared (run record Release 1.1).
