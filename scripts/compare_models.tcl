@@ -12,13 +12,14 @@ set allowed [lindex $arguments 1]
 set corners [lrange $arguments 2 end]
 
 # Port groups and the figure that each reports
+# A group names its ports without their bit index, so that every bit of a bus belongs to it.
 set groups {
-  send_inputs  {send_valid send_data[*]}
-  ack_inputs   {ack_valid ack_data[*]}
+  send_inputs  {send_valid send_data}
+  ack_inputs   {ack_valid ack_data}
   send_ready   {send_ready}
   ack_ready    {ack_ready}
-  rtx_outputs  {rtx_valid rtx_data[*]}
-  wupd_outputs {wupd_valid wupd_data[*]}
+  rtx_outputs  {rtx_valid rtx_data}
+  wupd_outputs {wupd_valid wupd_data}
 }
 
 proc read_figures {path} {
@@ -41,13 +42,9 @@ proc read_figures {path} {
   return $figures
 }
 
-proc in_group {port patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $port]} {
-      return 1
-    }
-  }
-  return 0
+proc in_group {port names} {
+  regsub {\[[0-9]+\]$} $port "" name
+  return [expr {$name in $names}]
 }
 
 set failures 0
@@ -65,6 +62,13 @@ foreach corner $corners {
   foreach port [dict keys $block] {
     if {![dict exists $model $port]} {
       lappend faults "$port is missing from the model's timing"
+    }
+    set grouped 0
+    foreach {group names} $groups {
+      incr grouped [in_group $port $names]
+    }
+    if {$grouped != 1} {
+      lappend faults "$port belongs to $grouped port groups, not one"
     }
   }
   foreach {group patterns} $groups {
