@@ -53,6 +53,7 @@ include scripts/scan.mk
 include model/model.mk
 -include flow/flow.mk
 include scripts/handoff.mk
+include scripts/top.mk
 
 # Test command of CI
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
