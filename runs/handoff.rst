@@ -61,8 +61,8 @@ port of its group and the largest difference of any one port.
    * - SS
      - ``ack_valid``, ``ack_data``
      - setup, hold
-     - 45.3, 174.0
-     - 45.3, 174.0
+     - 45.3, 191.2
+     - 45.3, 191.2
      - 0.00
    * - SS
      - ``send_ready``
@@ -79,15 +79,15 @@ port of its group and the largest difference of any one port.
    * - SS
      - ``rtx_valid``, ``rtx_data``
      - late, early
-     - 535.1, 446.4
-     - 535.2, 446.2
-     - 0.19
+     - 590.5, 412.5
+     - 590.8, 412.3
+     - 0.53
    * - SS
      - ``wupd_valid``, ``wupd_data``
      - late, early
-     - 575.4, 477.7
-     - 575.5, 477.5
-     - 0.21
+     - 626.0, 446.8
+     - 626.1, 446.6
+     - 0.61
    * - TT
      - ``send_valid``, ``send_data``
      - setup, hold
@@ -97,9 +97,9 @@ port of its group and the largest difference of any one port.
    * - TT
      - ``ack_valid``, ``ack_data``
      - setup, hold
-     - 8.5, 141.1
-     - 8.5, 141.1
-     - 0.00
+     - 8.5, 154.0
+     - 8.5, 154.0
+     - 0.01
    * - TT
      - ``send_ready``
      - late, early
@@ -115,15 +115,15 @@ port of its group and the largest difference of any one port.
    * - TT
      - ``rtx_valid``, ``rtx_data``
      - late, early
-     - 374.6, 319.1
-     - 374.6, 318.7
-     - 0.37
+     - 409.1, 296.1
+     - 409.2, 295.8
+     - 0.41
    * - TT
      - ``wupd_valid``, ``wupd_data``
      - late, early
-     - 399.5, 338.4
-     - 399.5, 338.0
-     - 0.41
+     - 430.1, 318.4
+     - 430.1, 318.2
+     - 0.42
    * - FF
      - ``send_valid``, ``send_data``
      - setup, hold
@@ -133,9 +133,9 @@ port of its group and the largest difference of any one port.
    * - FF
      - ``ack_valid``, ``ack_data``
      - setup, hold
-     - -13.9, 123.2
-     - -13.9, 123.2
-     - 0.00
+     - -13.9, 135.2
+     - -13.9, 135.2
+     - 0.01
    * - FF
      - ``send_ready``
      - late, early
@@ -151,15 +151,22 @@ port of its group and the largest difference of any one port.
    * - FF
      - ``rtx_valid``, ``rtx_data``
      - late, early
-     - 284.7, 246.1
-     - 284.8, 245.9
-     - 0.26
+     - 307.8, 229.7
+     - 307.9, 229.5
+     - 0.28
    * - FF
      - ``wupd_valid``, ``wupd_data``
      - late, early
-     - 301.5, 257.8
-     - 301.5, 257.6
-     - 0.26
+     - 321.0, 244.1
+     - 321.1, 244.0
+     - 0.28
+
+The first version of the comparison matched ports to their groups with patterns such as ``send_data[*]``, in which
+the brackets form a character class, so it compared only the single-bit ports of each group and skipped every bus
+bit. Commit ``2218d04`` names each group's ports without their bit index and fails a port that falls in no group. The
+table above comes from the corrected comparison on the same layout (``make handoff-model-compare`` at ``a33544c``),
+which compares all 312 ports. The bus bits moved the worst figures of four groups, and no difference grew past the
+single-bit ports' 0.85 ps.
 
 A model may differ from the block by 2 ps at any port, and the largest difference is 0.85 ps. The model keeps each
 path as a table over input slew and load, and the 4 fF load of the budget falls between its points at 1.44 and

@@ -159,7 +159,11 @@ the repair, and their comparison with the block still passed at every corner, wi
      - 0.27
      - 0.33
 
-The send and acknowledge inputs still agree to 0.00 ps at every corner. The integration notes of the eight-path
+The send and acknowledge inputs still agree to 0.00 ps at every corner. Those figures came from a comparison that
+skipped the bus bits (its port groups were patterns such as ``send_data[*]``, whose brackets form a character class).
+With every bit compared (commit ``2218d04``, ``make handoff-model-compare-8path`` at ``a33544c`` on the layout of
+``1eb9524``) the largest differences are unchanged: 0.57 ps at SS, 0.84 ps at TT and 0.33 ps at FF, each the late
+time of ``ack_ready``, and the inputs agree within 0.01 ps. The integration notes of the eight-path
 derivative now take their port margins, power and static drop from the sign-off run at commit ``1eb9524``. They keep
 the clock insertion figures of ``31eae96`` until that run writes its own.
 
