@@ -24,8 +24,7 @@ foreach vt {LVT RVT SLVT} {
 # The design of the view
 if {$view eq "block"} {
   read_liberty $libraries/fakeregfile_128x64.lib
-  read_verilog $layout/final.v
-  link_design tx_scoreboard
+  read_db $layout/final.odb
   read_spef $views/spef/$corner.spef
   set prefix ""
 } elseif {$view eq "flat"} {
