@@ -107,25 +107,54 @@ The send and acknowledge ports take 500 ps and 600 ps outside the block, the ret
 500 ps and 560 ps, each in both directions of the handshake. The register port has 5 ns each way on ``reg_clk``.
 Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF, since the neighbours abut.
 
+The table gives the hold slack at FF of each interface's worst port, from the block's sign-off under the budgets and
+from a trial top in which a register of the neighbour (``DFFHQNx1_ASAP7_75t_R``, with a ``BUFx4_ASAP7_75t_R`` at
+each input) sits at every port, its clock balanced to the block's mean clock arrival (run record Timing in a trial
+top).
+
 .. list-table::
    :header-rows: 1
 
    * - port
-     - hold slack at FF
+     - hold at FF, sign-off (ps)
+     - hold at FF, trial top (ps)
    * - send (``send_valid``, ``send_data``)
-     - +16.7 ps
+     - +16.7
+     - +115.1
    * - acknowledge (``ack_valid``, ``ack_data``)
-     - +20.7 ps
+     - +20.7
+     - +117.2
    * - ``rtx_ready``
-     - +24.6 ps
+     - +24.6
+     - +121.8
    * - ``wupd_ready``
-     - +24.0 ps
+     - +24.0
+     - +121.8
    * - register port write data (``reg_wdata``)
-     - +7.7 ps
+     - +7.7
+     - +101.6
+   * - ``send_ready``
+     - not listed
+     - +48.6
+   * - ``ack_ready``
+     - not listed
+     - +81.2
+   * - retransmit (``rtx_valid``, ``rtx_data``)
+     - not listed
+     - +22.5
+   * - window update (``wupd_valid``, ``wupd_data``)
+     - not listed
+     - +37.0
+   * - register port outputs (``reg_ack``, ``reg_rdata``, ``reg_err``)
+     - not listed
+     - +60.9
 
-These slacks hold after the 8 ps hold uncertainty, for a neighbour whose output changes no earlier than the mean
-clock arrival (the budgets' minimum input delay of 0). Flat timing at the NIC's top level is expected to take a few
-picoseconds of them.
+The sign-off slacks hold after the 8 ps hold uncertainty, for a neighbour whose output changes no earlier than the
+mean clock arrival (the budgets' minimum input delay of 0). A real neighbour adds its clock-to-output and driver, so
+the inputs gain about 97 ps in the top. The outputs lose margin there, since the budgets' minimum output delay of 0
+leaves out your capture register's hold time (16 ps for ``DFFHQNx1`` at FF), and the thinnest port in the top is
+``rtx_data`` at +22.5 ps. A capture register that needs more hold time, or a clock that reaches it later than the
+block's mean arrival, takes that margin. The paths inside the block keep their slack in the top.
 
 Obligations of the neighbours
 -----------------------------
@@ -155,7 +184,9 @@ eight-path derivative give its straps, power, clocking, scan and port margins, a
 Open items
 ----------
 
-* No top was built on the abstract and the models, so they were read back only by the project's own checks.
+* The trial top is a netlist with stand-in wires. The abstract was not placed or routed in a top, so it was read back
+  only by the project's own checks.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
-* The hold margin at FF is thin at the register port (+7.7 ps).
+* The hold margin at FF is thin at the register port (+7.7 ps) under the budgets, and at ``rtx_data`` (+22.5 ps) in
+  the trial top.
 * The models have no derate on their delay arcs, so your constraints must apply it.

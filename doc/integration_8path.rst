@@ -346,11 +346,19 @@ The thinnest hold at a port is +11.8 ps at FF, from ``reg_wdata[26]`` to ``u_reg
 block at FF is the same in both modes, +8.6 ps from ``u_align/a2_acked[126]$_DFF_P_/QN`` to the scan input of
 ``u_align/a2_acked[111]$_DFF_P_``, a scan path inside the acknowledge aligner that no port reaches.
 
-No top was built, so flat timing across the NIC was not run. At the top, the neighbours' own cells and wires take the
-place of the budgets' driver and load, and the top's tree sets the arrival at ``core_clk``, so flat timing will move
-these margins, hold at FF most of all. If you reserve 6 ps of each hold margin at FF for it, the register port's inputs
-keep 5.8 ps, ``scan_in`` 8.9 ps and every interface of ``core_clk`` at least 9.8 ps. Setup, with at least 163 ps at
-SS in ``func``, is not at risk from it.
+In a trial top with a register of the neighbour at every port (``DFFHQNx1_ASAP7_75t_R``, with a
+``BUFx4_ASAP7_75t_R`` at each input), clocked at the block's mean clock arrival, the inputs gain 90 to 98 ps at FF
+(register port +102.6 ps, send +113.3 ps) because a real neighbour adds its clock-to-output and driver (run record
+Timing in a trial top). The ``core_clk`` outputs lose about 40 ps against the table, since the budgets' minimum output
+delay of 0 leaves out your capture register's hold time (16 ps at FF). In that top the retransmit outputs keep
++21.5 ps, the window-update outputs +20.2 ps, ``send_ready`` +35.5 ps, ``ack_ready`` +68.3 ps and the register port's
+outputs +46.1 ps at FF. A capture register that needs more hold time, or a clock that reaches it later than the
+block's mean arrival, takes that margin. The paths inside the block keep their slack in the top, and setup keeps at
+least +449 ps at SS at every port.
+
+The timing model is up to 3.2 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]`` in that top. The
+first cell of each sits behind 10 ps of wire, which the model reduces to a pin capacitance. Their hold slack there is
++126 ps at FF, but if your top leaves them a thin margin, time those ports flat.
 
 What differs from the four-path block
 -------------------------------------
@@ -398,7 +406,10 @@ stalling ``ack_ready`` only at an empty backlog.
 Open items
 ----------
 
-* No top was built on the abstract and the models, so they were read back only by the project's own checks.
+* The trial top is a netlist with stand-in wires. The abstract was not placed or routed in a top, so it was read back
+  only by the project's own checks.
+* The model is up to 3.2 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past the 2 ps that the
+  trial top's comparison allows.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
 * The hold margins at FF are thin at the register port (+11.8 ps) and at ``scan_in`` (+14.9 ps).
 * The models have no derate on their delay arcs, so your constraints must apply it.
