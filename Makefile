@@ -54,6 +54,7 @@ include model/model.mk
 -include flow/flow.mk
 include scripts/handoff.mk
 include scripts/top.mk
+include scripts/top_layout.mk
 
 # Test command of CI
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
