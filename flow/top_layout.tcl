@@ -35,22 +35,39 @@ set sb_width [expr {double([$sb_master getWidth]) / $units}]
 set sb_height [expr {double([$sb_master getHeight]) / $units}]
 progress [format "abstract %s, %.3f x %.3f um" [$sb_master getName] $sb_width $sb_height]
 
-# Count the block's signal pins on each edge
+# Count the block's signal pins on each edge, and the stretch of the edge that they take
 # A pin on neither edge is left to the routing checks, which must find it unreached.
 set edge_pins {south 0 west 0 other 0}
+set spans {}
 foreach mterm [$sb_master getMTerms] {
   if {[$mterm getSigType] ne "SIGNAL"} {
     continue
   }
   set box [$mterm getBBox]
   if {[$box yMin] == 0} {
-    dict incr edge_pins south
+    set edge south
+    set position [expr {([$box xMin] + [$box xMax]) / 2}]
   } elseif {[$box xMin] == 0} {
-    dict incr edge_pins west
+    set edge west
+    set position [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
     dict incr edge_pins other
     puts "top layout: the block's pin [$mterm getName] lies on neither the south nor the west edge"
+    continue
   }
+  dict incr edge_pins $edge
+  if {![dict exists $spans $edge]} {
+    dict set spans $edge [list $position $position]
+  }
+  lassign [dict get $spans $edge] low high
+  dict set spans $edge [list [expr {min($low, $position)}] [expr {max($high, $position)}]]
+}
+foreach edge {south west} {
+  if {[dict get $edge_pins $edge] == 0} {
+    error "top layout: the block has no signal pin on its $edge edge"
+  }
+  lassign [dict get $spans $edge] low high
+  dict set spans $edge [expr {max(double($high - $low) / $units, 1.0)}]
 }
 
 # Sum the neighbour cells' area
@@ -66,10 +83,12 @@ foreach inst [$block getInsts] {
 }
 
 # Size each margin for its share of the cells
-# The cells go to each margin in proportion to the block's pins on that edge. A margin is as deep as its
-# cells need at the neighbours' utilization, plus the halo that keeps the rows off the block, and the
-# block's corner is rounded up so that its pins fall on the top's tracks (M5 every 0.048 um along the
-# south edge, M4 along the west) and its west edge on a site.
+# The cells go to each margin in proportion to the block's pins on that edge, and lie along the
+# stretch of the edge that those pins take. A margin is as deep as its cells need there at the
+# neighbours' utilization, plus the halo that keeps the rows off the block; the west margin's rows
+# run across it, so it also holds their two end caps. The block's corner is then rounded up so that
+# its pins fall on the top's tracks (M5 every 0.048 um along the south edge, M4 along the west) and
+# its west edge on a site.
 set neighbour_utilization 0.40
 set block_halo 0.54
 set site_master NULL
@@ -94,8 +113,11 @@ proc grid_step {a b} {
 set x_step [grid_step $pin_pitch $site_width]
 set y_step $pin_pitch
 set pins_total [expr {[dict get $edge_pins south] + [dict get $edge_pins west]}]
-set south_depth [expr {$cell_area * [dict get $edge_pins south] / $pins_total / $neighbour_utilization / $sb_width + $block_halo}]
-set west_depth [expr {$cell_area * [dict get $edge_pins west] / $pins_total / $neighbour_utilization / $sb_height + $block_halo}]
+set end_cap [expr {double([[$db findMaster $tap_cell] getWidth]) / $units}]
+set south_depth [expr {$cell_area * [dict get $edge_pins south] / $pins_total / $neighbour_utilization /
+  [dict get $spans south] + $block_halo}]
+set west_depth [expr {$cell_area * [dict get $edge_pins west] / $pins_total / $neighbour_utilization /
+  [dict get $spans west] + $block_halo + 2 * $end_cap}]
 set sb_x [expr {ceil(($core_margin + $west_depth) / $x_step - 1e-9) * $x_step}]
 set sb_y [expr {ceil(($core_margin + $south_depth) / $y_step - 1e-9) * $y_step}]
 set die_width [expr {$sb_x + $sb_width + $core_margin}]
@@ -111,9 +133,9 @@ $sb setPlacementStatus FIRM
 set margin_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $sb_width * $sb_height}]
 progress [format "die %.3f x %.3f um, block at (%.3f, %.3f), margins %.3f um south and %.3f um west" \
   $die_width $die_height $sb_x $sb_y [expr {$sb_y - $core_margin}] [expr {$sb_x - $core_margin}]]
-progress [format "%d neighbour cells, %.1f um2 in %.1f um2 of margin (%.1f%%); block pins: %d south, %d west" \
+progress [format "%d neighbour cells, %.1f um2 in %.1f um2 of margin (%.1f%%); block pins: %d south over %.1f um, %d west over %.1f um" \
   $cell_count $cell_area $margin_area [expr {100.0 * $cell_area / $margin_area}] \
-  [dict get $edge_pins south] [dict get $edge_pins west]]
+  [dict get $edge_pins south] [dict get $spans south] [dict get $edge_pins west] [dict get $spans west]]
 
 # Cut the rows around the block and add the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -167,7 +189,23 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
 global_placement -density [expr {$neighbour_utilization + 0.2}]
 detailed_placement
 check_placement -verbose
-progress "cells placed"
+
+# Measure the rows' utilization, taps and end caps counted
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $units / $units}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  if {$inst ne $sb} {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+set row_utilization [format "rows %.1f um2, cells %.1f um2, utilization %.1f%%" $row_area $placed_area \
+  [expr {100.0 * $placed_area / $row_area}]]
+progress "cells placed, $row_utilization"
 
 # Route globally, then in detail
 # A router that stops is a failed route, and the checks below still judge what it left.
@@ -234,6 +272,30 @@ foreach inst [$block getInsts] {
   }
 }
 verdict placement [expr {[llength $under] == 0}] "[llength $under] cells over the block[expr {[llength $under] ? ", first [lindex $under 0]" : ""}]"
+
+# Keep the top's ports on the die's west and south edges
+set die [$block getDieArea]
+set astray {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr port_count
+  set on_edge 0
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin]} {
+        set on_edge 1
+      }
+    }
+  }
+  if {!$on_edge} {
+    lappend astray [$bterm getName]
+  }
+}
+verdict ports [expr {$port_count > 0 && [llength $astray] == 0}] \
+  "$port_count ports, [llength $astray] off the west and south edges[expr {[llength $astray] ? ", first [lindex $astray 0]" : ""}]"
 
 # Read a net's wires as shapes {node layer x0 y0 x1 y1}
 # A via is one node with a shape on each of its metal layers.
@@ -517,6 +579,8 @@ foreach net [$block getNets] {
   }
 }
 set file [open $out/reports/checks.rpt w]
+puts $file [format "die %.3f x %.3f um, block at (%.3f, %.3f)" $die_width $die_height $sb_x $sb_y]
+puts $file $row_utilization
 puts $file [format "wire length %.1f um" [expr {double($length) / $units}]]
 puts $file [format "run time %d s" [expr {[clock seconds] - $start}]]
 foreach line $verdicts {

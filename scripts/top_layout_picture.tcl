@@ -49,8 +49,25 @@ foreach option {{* false} {{Shape Types/*} true} {Layers/* true} {Nets/* true} {
 save_image -width 2000 {*}$routed $out/top_routed.png
 saved $out/top_routed.png
 
-# Draw the south-west corner, where the block's two pin edges meet the margins
-set x0 [expr {double([$sb xMin]) / $units - 2.0}]
-set y0 [expr {double([$sb yMin]) / $units - 2.0}]
-save_image -width 1600 -area [list 0 0 [expr {$x0 + 24.0}] [expr {$y0 + 12.0}]] {*}$routed $out/top_corner.png
-saved $out/top_corner.png
+# Draw the south edge's first pins and the west edge's lowest pins, with their neighbours
+set west_low ""
+foreach iterm [[$block findInst u_sb] getITerms] {
+  set box [$iterm getBBox]
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$box xMin] == [$sb xMin]} {
+    set y [expr {double([$box yMin]) / $units}]
+    if {$west_low eq "" || $y < $west_low} {
+      set west_low $y
+    }
+  }
+}
+if {$west_low eq ""} {
+  error "no signal pin of u_sb on its west edge"
+}
+set sb_x [expr {double([$sb xMin]) / $units}]
+set sb_y [expr {double([$sb yMin]) / $units}]
+save_image -width 1600 -area [list [expr {$sb_x - 1.0}] 0 [expr {$sb_x + 27.0}] [expr {$sb_y + 4.0}]] {*}$routed \
+  $out/top_south.png
+saved $out/top_south.png
+save_image -width 1000 -area [list 0 [expr {$west_low - 2.0}] [expr {$sb_x + 4.0}] [expr {$west_low + 14.0}]] {*}$routed \
+  $out/top_west.png
+saved $out/top_west.png
