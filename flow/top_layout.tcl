@@ -5,6 +5,7 @@ set out $::env(TOP_LAYOUT_DIR)
 set abstract $::env(TOP_ABSTRACT)
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
+file delete -force $out/reports/checks.rpt
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/pin_order.tcl
 set start [clock seconds]
@@ -97,7 +98,6 @@ foreach library [$db getLibs] {
     set site_master [$library findSite $site]
   }
 }
-set row_height [expr {double([$site_master getHeight]) / $units}]
 set site_width [expr {double([$site_master getWidth]) / $units}]
 set pin_pitch 0.048
 proc grid_step {a b} {
@@ -274,7 +274,6 @@ foreach inst [$block getInsts] {
 verdict placement [expr {[llength $under] == 0}] "[llength $under] cells over the block[expr {[llength $under] ? ", first [lindex $under 0]" : ""}]"
 
 # Keep the top's ports on the die's west and south edges
-set die [$block getDieArea]
 set astray {}
 set port_count 0
 foreach bterm [$block getBTerms] {
