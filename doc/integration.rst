@@ -70,8 +70,9 @@ The supply pins are the ends of the M7 straps at the north and south edges, 0.54
 one strap of a net to the next. The first strap is VSS, 1.28 um from the core's west edge (2.36 um from the die's), and
 each VDD strap lies half a pitch east of it, 79 VSS and 78 VDD straps in all. The ``straps`` line of the pin order file
 gives these numbers. Your grid must land on these straps from M7 at the north and south edges, because the block has
-no pin on M8 or M9. Every strap end must be fed, because sign-off computed the block's drop with each pin as a
-source.
+no pin on M8 or M9. Each pin reaches 1.08 um into the block, and the abstract obstructs M7 over the rest of the
+block, so your straps must end on the pins rather than cross the block. Every strap end must be fed, because sign-off
+computed the block's drop with each pin as a source.
 
 On the workload the block draws 48.2 mW at SS, of which the nine macros draw 40.0 mW (4.45 mW each, their timing
 view's power, which is above the 2 mW a macro that the specification takes). Static drop at SS is 1.36% (8.57 mV) on
@@ -184,8 +185,10 @@ eight-path derivative give its straps, power, clocking, scan and port margins, a
 Open items
 ----------
 
-* The trial top is a netlist with stand-in wires. The abstract was not placed or routed in a top, so it was read back
-  only by the project's own checks.
+* The timed trial top is a netlist with stand-in wires (run record Timing in a trial top). A trial top was also built
+  in layout on the abstract and routed to every pin without a router violation (run record Trial top in layout on the
+  abstract), but its neighbours' rails join no grid, and it was neither timed nor checked for DRC beyond the router's
+  own count.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
 * The hold margin at FF is thin at the register port (+7.7 ps) under the budgets, and at ``rtx_data`` (+22.5 ps) in
   the trial top.

@@ -88,8 +88,10 @@ supply pin shapes in all. The ``straps`` line of the pin order file holds the wi
 
 The grid under the straps is the released block's: M1 and M2 rails, M5 straps 0.216 um wide at a pitch of 4.608 um,
 M6 straps 0.288 um wide at a pitch of 5.376 um, and three pairs of 0.504 um M5 straps over each macro. Your grid must
-land on the M7 straps at the north and south edges, because the block has no pin on M8 or M9. Every strap end must be
-fed, because sign-off computed the block's drop with each pin as a source.
+land on the M7 straps at the north and south edges, because the block has no pin on M8 or M9. Each pin reaches
+1.08 um into the block, and the abstract obstructs M7 over the rest of the block, so your straps must end on the pins
+rather than cross the block. Every strap end must be fed, because sign-off computed the block's drop with each pin as
+a source.
 
 On the testbench's ``workload`` run (6,272 ns at 800 MHz) the block draws 62.85 mW at SS, which is 99.8 mA through
 each rail at 0.63 V. The twelve macros draw 53.32 mW of it, 4.43 to 4.46 mW each, which is their timing view's power
@@ -406,8 +408,10 @@ stalling ``ack_ready`` only at an empty backlog.
 Open items
 ----------
 
-* The trial top is a netlist with stand-in wires. The abstract was not placed or routed in a top, so it was read back
-  only by the project's own checks.
+* The timed trial top is a netlist with stand-in wires (run record Timing in a trial top). A trial top was also built
+  in layout on the abstract and routed to every pin without a router violation (run record Trial top in layout on the
+  abstract), but its neighbours' rails join no grid, and it was neither timed nor checked for DRC beyond the router's
+  own count.
 * The model is up to 3.2 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past the 2 ps that the
   trial top's comparison allows.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.

@@ -227,3 +227,13 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 8,846.4, 56.8% utilization at the end
      - Release 1.1
+   * - trial top in layout on the abstract, both designs
+     - ``4c07944``
+     - detailed route of the top's 706 neighbour cells, every block pin reached
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0
+     - 171.0 and 173.3 in the margins, 28.4% and 26.2% of the rows
+     - Trial top in layout on the abstract
