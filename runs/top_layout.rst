@@ -98,8 +98,9 @@ Every signal pin lies on the top's M4 or M5 track when the block's corner is on 
 router reached each from outside the block through its window, with no wire over an obstruction. Every supply pin
 lies where the pin order's straps line puts it. The abstract obstructs M7 over the whole block between the pin
 windows, the block's own straps included. A top strap can therefore reach only 1.08 um into the block, and a chip
-grid at the same pitch can't cross the block on M7 without overlapping the obstruction. That matches a block fed only
-at its north and south edges, but the top can't add M7 over it. The clock ports carry ``USE SIGNAL``, as in the
+grid at the same pitch can't cross the block on M7 without overlapping the obstruction: with the released block's
+straps drawn from the die's south edge to its north edge, the router reported 157 shorts, one for each strap, each
+against ``u_sb`` on M7. That matches a block fed only at its north and south edges, but the top can't add M7 over it. The clock ports carry ``USE SIGNAL``, as in the
 block's database. The abstract has no antenna figures, and the kit's LEF has no antenna rules.
 
 Not checked
