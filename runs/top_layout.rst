@@ -2,7 +2,7 @@ Trial top in layout on the abstract
 ===================================
 
 Until this run the abstract had been read back only by the project's own checks. ``make top-layout`` and ``make
-top-layout-8path`` at commit ``4c07944`` built a trial top in layout on each design's abstract, from the top netlist
+top-layout-8path`` at commit ``429ba1e`` built a trial top in layout on each design's abstract, from the top netlist
 of the timing trial: the block ``u_sb``, a neighbour register at each interface port with its driver, and the clock
 leaves, 706 cells in all. The block is placed fixed in the die's north-east corner. The margins along its south and
 west pin edges are sized for the neighbours over the stretch of each edge that the pins take, at 40% utilization
@@ -50,6 +50,14 @@ The checks read the routed database, apart from the router's count. The released
     PASS supply 314 supply pins of u_sb, 314 strap ends, 0 faults
 
 The 118 nets of one pin are the capture registers' unused outputs.
+
+``runs/top_layout.png`` is the released block's routed top, and ``runs/top_layout_west.png`` its west margin, both
+drawn by ``scripts/top_layout_picture.tcl`` in ``make top-layout``. The neighbours sit in the narrow margins west and
+south of the block, and the M7 straps reach the block's supply pins along its north and south edges.
+
+.. image:: top_layout.png
+   :width: 640
+   :alt: trial top with the block in the north-east corner and its neighbours along the west and south edges
 
 First sizing of the margins
 ---------------------------
@@ -100,8 +108,9 @@ lies where the pin order's straps line puts it. The abstract obstructs M7 over t
 windows, the block's own straps included. A top strap can therefore reach only 1.08 um into the block, and a chip
 grid at the same pitch can't cross the block on M7 without overlapping the obstruction: with the released block's
 straps drawn from the die's south edge to its north edge, the router reported 157 shorts, one for each strap, each
-against ``u_sb`` on M7. That matches a block fed only at its north and south edges, but the top can't add M7 over it. The clock ports carry ``USE SIGNAL``, as in the
-block's database. The abstract has no antenna figures, and the kit's LEF has no antenna rules.
+against ``u_sb`` on M7. That matches a block fed only at its north and south edges, but the top can't add M7 over
+it. The clock ports carry ``USE SIGNAL``, as in the block's database. The abstract has no antenna figures, and the
+kit's LEF has no antenna rules.
 
 Not checked
 -----------
