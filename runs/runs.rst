@@ -228,7 +228,7 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 8,846.4, 56.8% utilization at the end
      - Release 1.1
    * - trial top in layout on the abstract, both designs
-     - ``4c07944``
+     - ``429ba1e``
      - detailed route of the top's 706 neighbour cells, every block pin reached
      - not judged
      - not judged
