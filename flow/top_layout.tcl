@@ -185,6 +185,37 @@ progress "$strap_count straps on [$strap_layer getName], [format %.3f $strap_wid
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude right:*
 
+# Put the buffer that drives each of the block's clock pins beside that pin
+# Left to the placer, it sits among the neighbours' leaves, and its long wire to the pin slows the edge that
+# enters the block's tree, which puts some 20 ps of the block's insertion outside the path it shares with them.
+foreach pin_name {core_clk reg_clk} {
+  set buffer [$block findInst top_[string map {_clk ""} $pin_name]_leaf]
+  set iterm [$sb findITerm $pin_name]
+  if {$buffer eq "NULL" || $iterm eq "NULL"} {
+    error "top layout: no clock buffer or no pin $pin_name"
+  }
+  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+  set spot NULL
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && [$box xMax] <= [$sb_box xMin]} {
+      set spot $row
+    }
+  }
+  if {$spot eq "NULL"} {
+    error "top layout: no row beside the block's pin $pin_name"
+  }
+  set box [$spot getBBox]
+  set step [[$spot getSite] getWidth]
+  set x [expr {[$box xMax] - round($end_cap * $units) - [[$buffer getMaster] getWidth]}]
+  set x [expr {[$box xMin] + ($x - [$box xMin]) / $step * $step}]
+  $buffer setOrient [$spot getOrient]
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus FIRM
+  progress [format "clock buffer %s at (%.3f, %.3f), beside the pin" [$buffer getName] \
+    [expr {double($x) / $units}] [expr {double([$box yMin]) / $units}]]
+}
+
 # Place the neighbour cells around the fixed block
 global_placement -density [expr {$neighbour_utilization + 0.2}]
 detailed_placement
@@ -228,6 +259,14 @@ progress "detailed route done"
 
 write_db $out/top.odb
 write_def $out/top.def
+
+# Extract the top's wires for timing
+# The derived rules hold one model, which serves every corner, as in the block's own extraction.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 top
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/top.spef
+progress "parasitics of the top's nets in $out/top.spef"
 
 # Apply a bad case's edit to the routed design
 # The checks below must refuse it.

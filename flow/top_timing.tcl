@@ -10,6 +10,8 @@ set platform $::env(TECH_DIR)
 set out $::env(TOP_DIR)
 set layout $::env(TOP_LAYOUT)
 set views $::env(TOP_VIEWS)
+set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$out/tx_scoreboard_top.v"}]
+set top_wires [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$out/tx_scoreboard_top.spef"}]
 set_thread_count $::env(THREADS)
 file mkdir $out/timing $out/reports
 
@@ -30,16 +32,16 @@ if {$view eq "block"} {
 } elseif {$view eq "flat"} {
   read_liberty $libraries/fakeregfile_128x64.lib
   read_verilog $layout/final.v
-  read_verilog $out/tx_scoreboard_top.v
+  read_verilog $top_netlist
   link_design tx_scoreboard_top
   read_spef -path u_sb $views/spef/$corner.spef
-  read_spef $out/tx_scoreboard_top.spef
+  read_spef $top_wires
   set prefix u_sb/
 } elseif {$view eq "model"} {
   read_liberty $views/tx_scoreboard_$model_corner.lib
-  read_verilog $out/tx_scoreboard_top.v
+  read_verilog $top_netlist
   link_design tx_scoreboard_top
-  read_spef $out/tx_scoreboard_top.spef
+  read_spef $top_wires
   set prefix u_sb/
 } else {
   error "top: VIEW must be block, flat or model"
@@ -146,6 +148,8 @@ if {$view eq "model"} {
   }
   close $source
 }
+# The neighbours' leaves hang below the buffer that drives the block's clock pin, so each takes the block's mean
+# arrival less the clock's arrival at its own input.
 if {$view ne "block"} {
   foreach clock $clocks {
     if {![info exists latency($clock)]} {
@@ -156,11 +160,15 @@ if {$view ne "block"} {
     if {[llength $leaves] == 0} {
       error "top: no neighbour clock leaf of $clock"
     }
+    set delays {}
     foreach leaf $leaves {
       set name [get_full_name $leaf]
-      set_assigned_delay -cell -from $name/A -to $name/Y $latency($clock)
+      set delay [expr {$latency($clock) - [mean_arrival [get_pins $name/A]]}]
+      set_assigned_delay -cell -from $name/A -to $name/Y $delay
+      lappend delays $delay
     }
-    puts [format "top: %d neighbour leaves of %s set to %.2f ps" [llength $leaves] $clock $latency($clock)]
+    puts [format "top: %d neighbour leaves of %s set to %.2f to %.2f ps" [llength $leaves] $clock \
+      [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
   }
 }
 

@@ -75,3 +75,31 @@ top-layout-bad: $(TOP_LAYOUT)/reports/checks.rpt
 .PHONY: top-layout-case
 top-layout-case:
 	$(call top_layout_run,case,$(TOP_CASE_DIR),$(TOP_CASE_ABSTRACT),TOP_LAYOUT_CASE=$(TOP_CASE_EDIT))
+
+# Timing of the routed top
+# The flat and model views take the routed top's extracted wires in place of the stand-in ones; the block alone is
+# the same as for the netlist top.
+TOP_ROUTED := $(TOP_DIR)/routed
+TOP_ROUTED_WIRES = TOP_DIR=$(TOP_ROUTED) TOP_NETLIST=$(TOP_DIR)/tx_scoreboard_top.v TOP_SPEF=$(TOP_LAYOUT)/top.spef
+
+.PHONY: top-timing-routed
+
+$(TOP_LAYOUT)/top.spef: $(TOP_LAYOUT)/reports/checks.rpt ;
+
+$(TOP_ROUTED)/timing/block_%.txt: $(TOP_DIR)/timing/block_%.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ROUTED)/timing/flat_%.txt: $(TOP_STAMPS)/timing.sha $(HANDOFF_DIR)/spef/%.spef $(TOP_LAYOUT)/top.spef
+	$(call top_run,routed_flat_$*,CORNER=$* VIEW=flat $(TOP_ROUTED_WIRES))
+
+$(TOP_ROUTED)/timing/model_%.txt: $(TOP_ROUTED)/timing/flat_%.txt $(HANDOFF_DIR)/tx_scoreboard_%.lib
+	$(call top_run,routed_model_$*,CORNER=$* VIEW=model $(TOP_ROUTED_WIRES))
+
+TOP_ROUTED_TIMED := $(foreach view,block flat model,$(foreach corner,$(TOP_CORNERS),$(TOP_ROUTED)/timing/$(view)_$(corner).txt))
+
+top-timing-routed: $(TOP_ROUTED_TIMED)
+	@mkdir -p $(TOP_ROUTED)/reports
+	tclsh scripts/compare_top.tcl $(TOP_ROUTED)/timing $(TOP_OPTIMISTIC) $(TOP_PESSIMISTIC) $(TOP_CORNERS) \
+	  > $(TOP_ROUTED)/reports/top_compare.rpt 2>&1 || { cat $(TOP_ROUTED)/reports/top_compare.rpt; exit 1; }
+	@cat $(TOP_ROUTED)/reports/top_compare.rpt

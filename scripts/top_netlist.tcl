@@ -31,8 +31,8 @@ if {$module ne "tx_scoreboard" || [llength $ports] == 0} {
 # Each interface port's clock; every other port stays a port of the top
 # Each interface port gets the neighbour's register on its clock: a launch register and the BUFx4 of the
 # budgets at an input, a capture register at an output. The neighbours' registers hang on leaf buffers of their
-# own, at most 16 each, whose delay the timing script sets to the block's mean clock arrival, as a top's tree
-# balanced to the block would give.
+# own, at most 16 each, whose delay the timing script sets so that they reach the block's mean clock arrival, as a
+# top's tree balanced to the block would.
 set interfaces {
   send_valid core send_data core send_ready core
   ack_valid core ack_data core ack_ready core
@@ -158,15 +158,22 @@ foreach port $ports {
 }
 
 # Clock leaves
+# The block's clock pin and the neighbours' trunk share one buffer, the last point of the top's tree that they
+# can share, so that only the block's own tree and the neighbours' branch differ. The buffer drives the pin and
+# the trunk alone, so that the edge entering the block stays sharp.
 foreach clock {core reg} {
   lappend cells "  $leaf top_${clock}_leaf (.A(${clock}_clk), .Y(${clock}_leaf));"
   joins ${clock}_clk ${clock}_clk:P driver
   joins ${clock}_clk top_${clock}_leaf:A load
   joins ${clock}_leaf top_${clock}_leaf:Y driver
+  lappend wires "  wire nb_${clock}_trunk;"
+  lappend cells "  $leaf nb_${clock}_trunk (.A(${clock}_leaf), .Y(nb_${clock}_trunk));"
+  joins ${clock}_leaf nb_${clock}_trunk:A load
+  joins nb_${clock}_trunk nb_${clock}_trunk:Y driver
   foreach index [dict get $leaves $clock] {
     lappend wires "  wire nb_${clock}_clk_$index;"
-    lappend cells "  $neighbour_leaf nb_${clock}_leaf_$index (.A(${clock}_clk), .Y(nb_${clock}_clk_$index));"
-    joins ${clock}_clk nb_${clock}_leaf_$index:A load
+    lappend cells "  $neighbour_leaf nb_${clock}_leaf_$index (.A(nb_${clock}_trunk), .Y(nb_${clock}_clk_$index));"
+    joins nb_${clock}_trunk nb_${clock}_leaf_$index:A load
     joins nb_${clock}_clk_$index nb_${clock}_leaf_$index:Y driver
   }
 }
