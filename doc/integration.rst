@@ -109,53 +109,56 @@ The send and acknowledge ports take 500 ps and 600 ps outside the block, the ret
 Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF, since the neighbours abut.
 
 The table gives the hold slack at FF of each interface's worst port, from the block's sign-off under the budgets and
-from a trial top in which a register of the neighbour (``DFFHQNx1_ASAP7_75t_R``, with a ``BUFx4_ASAP7_75t_R`` at
-each input) sits at every port, its clock balanced to the block's mean clock arrival (run record Timing in a trial
-top).
+from a trial top routed on the abstract, in which a register of the neighbour (``DFFHQNx1_ASAP7_75t_R``, with a
+``BUFx4_ASAP7_75t_R`` at each input) abuts every port, and whose clock buffer beside the block's clock pin also feeds
+the neighbours' branch, balanced to the block's mean clock arrival (run record Timing in a trial top).
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - hold at FF, sign-off (ps)
-     - hold at FF, trial top (ps)
+     - hold at FF, routed trial top (ps)
    * - send (``send_valid``, ``send_data``)
      - +16.7
-     - +115.1
+     - +78.0
    * - acknowledge (``ack_valid``, ``ack_data``)
      - +20.7
-     - +117.2
+     - +80.6
    * - ``rtx_ready``
      - +24.6
-     - +121.8
+     - +97.6
    * - ``wupd_ready``
      - +24.0
-     - +121.8
+     - +94.7
    * - register port write data (``reg_wdata``)
      - +7.7
-     - +101.6
+     - +63.1
    * - ``send_ready``
      - not listed
-     - +48.6
+     - +30.4
    * - ``ack_ready``
      - not listed
-     - +81.2
+     - +66.5
    * - retransmit (``rtx_valid``, ``rtx_data``)
      - not listed
-     - +22.5
+     - +10.2
    * - window update (``wupd_valid``, ``wupd_data``)
      - not listed
-     - +37.0
+     - +18.8
    * - register port outputs (``reg_ack``, ``reg_rdata``, ``reg_err``)
      - not listed
-     - +60.9
+     - +50.5
 
 The sign-off slacks hold after the 8 ps hold uncertainty, for a neighbour whose output changes no earlier than the
 mean clock arrival (the budgets' minimum input delay of 0). A real neighbour adds its clock-to-output and driver, so
-the inputs gain about 97 ps in the top. The outputs lose margin there, since the budgets' minimum output delay of 0
-leaves out your capture register's hold time (16 ps for ``DFFHQNx1`` at FF), and the thinnest port in the top is
-``rtx_data`` at +22.5 ps. A capture register that needs more hold time, or a clock that reaches it later than the
-block's mean arrival, takes that margin. The paths inside the block keep their slack in the top.
+the inputs gain 55 to 73 ps in the top. The outputs lose margin there, because the budgets' minimum output delay of 0
+leaves out your capture register's hold time (13 to 16 ps for ``DFFHQNx1`` at FF) and the derate between the block's
+tree and your branch, and because abutting wires are lighter than the budgets' 4 fF. The thinnest port in the top is
+``rtx_data`` at +10.2 ps. A capture register that needs more hold time, or a clock that reaches it later than the
+block's mean arrival, takes that margin, so repair hold at the retransmit and window-update capture registers in your
+top. Drive each clock pin from a buffer beside it: in a trial top whose buffer sat among the neighbours, the slow edge
+into the block's tree made ``rtx_data`` miss hold by 7.0 ps. The paths inside the block keep their slack in the top.
 
 Obligations of the neighbours
 -----------------------------
@@ -185,11 +188,9 @@ eight-path derivative give its straps, power, clocking, scan and port margins, a
 Open items
 ----------
 
-* The timed trial top is a netlist with stand-in wires (run record Timing in a trial top). A trial top was also built
-  in layout on the abstract and routed to every pin without a router violation (run record Trial top in layout on the
-  abstract), but its neighbours' rails join no grid, and it was neither timed nor checked for DRC beyond the router's
-  own count.
+* The trial top in layout has no clock tree of its own and was not repaired for hold, its neighbours' rails join no
+  grid, and its DRC is the router's own (run records Trial top in layout on the abstract and Timing in a trial top).
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
-* The hold margin at FF is thin at the register port (+7.7 ps) under the budgets, and at ``rtx_data`` (+22.5 ps) in
-  the trial top.
+* The hold margin at FF is thin at the register port (+7.7 ps) under the budgets, and at ``rtx_data`` (+10.2 ps) in
+  the routed trial top.
 * The models have no derate on their delay arcs, so your constraints must apply it.

@@ -348,19 +348,22 @@ The thinnest hold at a port is +11.8 ps at FF, from ``reg_wdata[26]`` to ``u_reg
 block at FF is the same in both modes, +8.6 ps from ``u_align/a2_acked[126]$_DFF_P_/QN`` to the scan input of
 ``u_align/a2_acked[111]$_DFF_P_``, a scan path inside the acknowledge aligner that no port reaches.
 
-In a trial top with a register of the neighbour at every port (``DFFHQNx1_ASAP7_75t_R``, with a
-``BUFx4_ASAP7_75t_R`` at each input), clocked at the block's mean clock arrival, the inputs gain 90 to 98 ps at FF
-(register port +102.6 ps, send +113.3 ps) because a real neighbour adds its clock-to-output and driver (run record
-Timing in a trial top). The ``core_clk`` outputs lose about 40 ps against the table, since the budgets' minimum output
-delay of 0 leaves out your capture register's hold time (16 ps at FF). In that top the retransmit outputs keep
-+21.5 ps, the window-update outputs +20.2 ps, ``send_ready`` +35.5 ps, ``ack_ready`` +68.3 ps and the register port's
-outputs +46.1 ps at FF. A capture register that needs more hold time, or a clock that reaches it later than the
-block's mean arrival, takes that margin. The paths inside the block keep their slack in the top, and setup keeps at
-least +449 ps at SS at every port.
+In a trial top routed on the abstract, with a register of the neighbour abutting every port
+(``DFFHQNx1_ASAP7_75t_R``, with a ``BUFx4_ASAP7_75t_R`` at each input) and a clock buffer beside the block's clock
+pin that also feeds the neighbours' branch, balanced to the block's mean clock arrival, the inputs gain 53 to 80 ps at
+FF over the table (register port +65.1 ps, send +75.6 ps) because a real neighbour adds its clock-to-output and driver
+(run record Timing in a trial top). The ``core_clk`` outputs lose 55 to 71 ps against the table, because the budgets'
+minimum output delay of 0 leaves out your capture register's hold time (13 to 16 ps at FF) and the derate between the
+block's tree and your branch, and because abutting wires are lighter than the budgets' 4 fF. In that top the
+retransmit outputs keep +3.7 ps, the window-update outputs +5.9 ps, ``send_ready`` +8.1 ps, ``ack_ready`` +49.1 ps
+and the register port's outputs +37.3 ps at FF. A capture register that needs more hold time, or a clock that reaches
+it later than the block's mean arrival, takes that margin, so repair hold at the capture registers of these outputs in
+your top, and drive each clock pin from a buffer beside it. The paths inside the block keep their slack in the top,
+and setup keeps at least +450 ps at SS at every port.
 
-The timing model is up to 3.2 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]`` in that top. The
+The timing model is up to 4.6 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]`` in that top. The
 first cell of each sits behind 10 ps of wire, which the model reduces to a pin capacitance. Their hold slack there is
-+126 ps at FF, but if your top leaves them a thin margin, time those ports flat.
++75 ps at FF, but if your top leaves them a thin margin, time those ports flat.
 
 What differs from the four-path block
 -------------------------------------
@@ -408,12 +411,12 @@ stalling ``ack_ready`` only at an empty backlog.
 Open items
 ----------
 
-* The timed trial top is a netlist with stand-in wires (run record Timing in a trial top). A trial top was also built
-  in layout on the abstract and routed to every pin without a router violation (run record Trial top in layout on the
-  abstract), but its neighbours' rails join no grid, and it was neither timed nor checked for DRC beyond the router's
-  own count.
-* The model is up to 3.2 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past the 2 ps that the
+* The trial top in layout has no clock tree of its own and was not repaired for hold, its neighbours' rails join no
+  grid, and its DRC is the router's own (run records Trial top in layout on the abstract and Timing in a trial top).
+* The model is up to 4.6 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past the 2 ps that the
   trial top's comparison allows.
+* The hold margins at FF of the retransmit (+3.7 ps), window-update (+5.9 ps) and ``send_ready`` (+8.1 ps) outputs
+  are thin in the routed trial top.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.
 * The hold margins at FF are thin at the register port (+11.8 ps) and at ``scan_in`` (+14.9 ps).
 * The models have no derate on their delay arcs, so your constraints must apply it.

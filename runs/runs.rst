@@ -228,12 +228,12 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 8,846.4, 56.8% utilization at the end
      - Release 1.1
    * - trial top in layout on the abstract, both designs
-     - ``429ba1e``
-     - detailed route of the top's 706 neighbour cells, every block pin reached
+     - ``60d13d7``
+     - detailed route of the top's 708 neighbour cells, every block pin reached
      - not judged
      - not judged
      - not judged
      - none
      - 0
-     - 171.0 and 173.3 in the margins, 28.4% and 26.2% of the rows
+     - 171.5 and 173.8 in the margins, 28.5% and 26.3% of the rows
      - Trial top in layout on the abstract

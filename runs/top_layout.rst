@@ -2,9 +2,9 @@ Trial top in layout on the abstract
 ===================================
 
 Until this run the abstract had been read back only by the project's own checks. ``make top-layout`` and ``make
-top-layout-8path`` at commit ``429ba1e`` built a trial top in layout on each design's abstract, from the top netlist
+top-layout-8path`` at commit ``60d13d7`` built a trial top in layout on each design's abstract, from the top netlist
 of the timing trial: the block ``u_sb``, a neighbour register at each interface port with its driver, and the clock
-leaves, 706 cells in all. The block is placed fixed in the die's north-east corner. The margins along its south and
+buffers, 708 cells in all. The block is placed fixed in the die's north-east corner. The margins along its south and
 west pin edges are sized for the neighbours over the stretch of each edge that the pins take, at 40% utilization
 there, plus a 0.54 um halo that keeps the rows off the block. M7 straps are laid from the die's edges onto the
 block's supply pins at the pitch recorded with the pin order. The neighbours were placed and routed on M2 to M7.
@@ -25,17 +25,17 @@ the pin under the obstruction.
    * - released block
      - 209.952 x 106.212
      - 1.992 and 3.672
-     - 28.4% (171.0 of 601.9 um2)
-     - 2,102
-     - 4,008
+     - 28.5% (171.5 of 601.9 um2)
+     - 2,132
+     - 4,015
      - 0
      - 7 of 7 pass
    * - eight-path derivative
      - 230.472 x 116.472
      - 1.992 and 3.672
-     - 26.2% (173.3 of 661.7 um2)
-     - 2,163
-     - 3,920
+     - 26.3% (173.8 of 661.7 um2)
+     - 2,187
+     - 3,933
      - 0
      - 7 of 7 pass
 
@@ -44,7 +44,7 @@ The checks read the routed database, apart from the router's count. The released
     PASS route 0 violations at the last pass, 0 in the report
     PASS placement 0 cells over the block
     PASS ports 37 ports, 0 off the west and south edges
-    PASS nets 743 nets traced, 0 open, 0 pins without a wire (118 nets of one pin)
+    PASS nets 745 nets traced, 0 open, 0 pins without a wire (118 nets of one pin)
     PASS pins 435 of 435 signal pins of u_sb reached
     PASS obstructions 0 wire shapes over the block's 760 obstructions
     PASS supply 314 supply pins of u_sb, 314 strap ends, 0 faults
@@ -66,7 +66,16 @@ The first runs spread each margin's cells over the block's whole edge. The deriv
 1.512 um deep, which leaves 0.756 um of row between the halo and the two end caps, less than a register's 1.080 um.
 Its 121 west neighbours were placed in the south margin, and the wire length was 9,356 um against 3,343 um for the
 released block. Sizing each margin over the stretch that its pins take (188 um of the south edge, 36 um of the west)
-gave 2,163 um and 2,102 um.
+gave 2,163 um and 2,102 um, before the clock buffers below were added.
+
+Clock buffers and extraction
+----------------------------
+
+The buffer that drives each of the block's clock pins is placed beside the pin (``top_core_leaf`` at 3.240, 54.000 um
+in the released top) before the placer runs, and a second buffer takes the neighbours' leaves, so that the pin sees a
+short wire and a light load. Left to the placer among the neighbours' leaves, the buffer's long wire to the pin slowed
+the edge into the block's tree (run record Timing in a trial top). The routed top's wires are then extracted with the
+derived rules into ``top.spef``, which ``make top-timing-routed`` times.
 
 Bad cases
 ---------
@@ -116,5 +125,6 @@ Not checked
 -----------
 
 * The neighbours' rails are joined to no grid. The straps stand only for the feed to the block's supply pins.
-* No clock tree was built, and the routed top was not timed or extracted.
+* No clock tree was built: the neighbours' leaves are the netlist's buffers, and their delays are set in timing.
+  The routed top was extracted and timed (run record Timing in a trial top) but not repaired for hold.
 * No DRC beyond the router's own, and no GDS, LVS or antenna check.
