@@ -43,7 +43,9 @@ Three views are timed at each corner, each corner in a session of its own:
 
 ``scripts/compare_top.tcl`` wants every interface port timed in all three views, no negative slack in the top, and
 the model's slack at each port no more than 2 ps above the flat slack (optimistic) and no more than 10 ps below it
-(pessimistic). The 2 ps are the model comparison's own bound, a quarter of the hold uncertainty. The bad case
+(pessimistic). The 2 ps are the model comparison's own bound, a quarter of the hold uncertainty. The 10 ps were set
+after the first run showed the released model 6.8 ps pessimistic at ``rtx_ready`` at SS (below), since a pessimistic
+model costs margin but hides no miss. The bad case
 ``top_model_slow_at_fast`` times the fast top with the SS model, as a fast model written with the slow corner loaded
 would time it, and the comparison refuses it for both designs (662 port faults in the released block, 780 in the
 derivative, up to 29.7 ps).
