@@ -52,6 +52,10 @@ derivative, up to 29.7 ps).
 
 The runs below are ``make top-timing``, ``top-timing-routed`` and their ``-8path`` forms at commit ``60d13d7`` on the
 layouts of release 1.1 (``ffb7a5b``), with four threads. The nine sessions of a target take under a minute and a half.
+In a fresh clone of ``bb87739``, after the test command of CI, ``make handoff`` and then ``make top-timing
+top-timing-bad top-layout top-layout-bad top-timing-routed`` took 558 s together, the layout from placement on
+included, and wrote the released block's final DEF, both comparison reports and the layout checks byte for byte as
+above.
 
 Port margins at the top
 -----------------------
