@@ -10,6 +10,7 @@ SDC_FUNC := constraints/func/tx_scoreboard.sdc
 # Design to build
 # The released block has four paths per connection. VARIANT=8path builds the eight-path derivative from
 # the same RTL, with its own design description, sign-off configuration, pin order and build folder.
+# VARIANT=8path_eco1 is the derivative's first ECO, made on its routed layout from a patched copy of the RTL.
 VARIANT ?=
 ifeq ($(VARIANT),)
 BUILD := build
@@ -20,7 +21,7 @@ else
 BUILD := build/$(VARIANT)
 DESIGN_JSON := design_$(VARIANT).json
 SIGNOFF_NAME := tx_scoreboard_$(VARIANT)
-PIN_ORDER := flow/pin_order_$(VARIANT).cfg
+PIN_ORDER := flow/pin_order_$(firstword $(subst _, ,$(VARIANT))).cfg
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
@@ -55,6 +56,7 @@ include model/model.mk
 include scripts/handoff.mk
 include scripts/top.mk
 include scripts/top_layout.mk
+include eco/eco.mk
 
 # Test command of CI
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
@@ -108,6 +110,10 @@ signoff: own-checks
 # Eight-path derivative: any target in its own build folder, as make signoff-8path
 %-8path: FORCE
 	$(MAKE) VARIANT=8path $*
+
+# The derivative's first ECO, as make signoff-8path-eco1
+%-8path-eco1: FORCE
+	$(MAKE) VARIANT=8path_eco1 $*
 
 # Hand-off views for integration, from the layout in HANDOFF_LAYOUT (build/flow unless given)
 .PHONY: handoff
