@@ -4,7 +4,8 @@ Interface of the transmit scoreboard
 This page gives every port, word and register of ``tx_scoreboard`` as seen from outside. The rules by which the block
 changes its state are in the specification (the plan, sections Send records, Acknowledgments and Loss). Where two
 requests can meet on one connection, register or port, the outcome is stated here. The block is built in two
-sizes, which differ only in ``PATHS``, the number of paths per connection:
+sizes, which differ only in ``PATHS``, the number of paths per connection, and the eight-path derivative has a first
+ECO (design ``tx_scoreboard_8path_eco1``) that adds one event counter:
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +15,29 @@ sizes, which differ only in ``PATHS``, the number of paths per connection:
      - legal path tags
      - loss-distance registers
      - malformed by its path tag
+     - 0x0138
    * - released block
      - 4
      - 0 to 3
      - ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_3``, 0x0020 to 0x002C
      - tags 4 to 7
+     - unmapped
    * - eight-path derivative
      - 8
      - 0 to 7
      - ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``, 0x0020 to 0x003C
      - none, since the 3-bit field cannot hold 8 or more
+     - unmapped
+   * - eight-path derivative after its first ECO
+     - 8
+     - 0 to 7
+     - ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``, 0x0020 to 0x003C
+     - none
+     - ``ACK_DUPLICATE``
 
-Ports, words and timing are the same in both. An address in the loss-distance range above the last register of the
-build is unmapped.
+Ports, words and timing are the same in all three. An address in the loss-distance range above the last register of
+the build is unmapped, and so is 0x0138 in the released block and in the derivative without the ECO, where a read
+returns 0 and an access of either kind answers with ``reg_err`` at 1.
 
 Ports
 -----
@@ -359,6 +370,13 @@ bits 1:0 are not 0. Such a read returns 0, and such a write changes nothing. Bit
      - 31:0
      - 0
      - acknowledgments dropped on a closed connection or for a cumulative PSN out of range
+   * - 0x0138
+     - ``ACK_DUPLICATE``
+     - 31:0
+     - 0
+     - acknowledgments merged that neither moved the base nor acknowledged a packet in flight that was not
+       acknowledged before (the plan, section First ECO of the eight-path derivative). Only in
+       ``tx_scoreboard_8path_eco1``.
 
 Every counter can be written, which loads the written value, and wraps at 2^32. The loss distances and the window limit
 are read by the core on every record and acknowledgment. ``LOSS_DISTANCE_p`` 0 acts as 1.
@@ -390,6 +408,22 @@ Where requests meet
      - The waiting update is replaced in its place by the newer one. The update on offer is not changed.
    * - a counter increment and a register write to that counter in one ``core_clk`` cycle
      - The written value is loaded and the increment of that cycle is lost.
+   * - a send record and an acknowledgment of one connection at the same edge, for ``ACK_DUPLICATE``
+     - The acknowledgment is judged on the state after the record. A new packet is in flight for it, so a SACK bit of
+       that PSN acknowledges a packet afresh and the acknowledgment is not counted. After an open it is judged on the
+       new session, whose only packet in flight is the open's PSN. A retransmission changes neither the base nor an
+       acknowledged bit, so it does not change the outcome.
+   * - back-to-back acknowledgments of one connection, for ``ACK_DUPLICATE``
+     - Each acknowledgment is judged on the state that every earlier one left, even in the next cycle. Of two equal
+       acknowledgments that are both merged, the second is always counted if no send record of the connection was
+       accepted after the first and up to the second's edge.
+   * - an open against acknowledgments in flight on its connection, for ``ACK_DUPLICATE``
+     - Acknowledgments accepted before the open's edge are judged on the old session and counted as if no open had
+       followed, as ``ACKED`` counts them.
+   * - a register write to ``ACK_DUPLICATE`` while acknowledgments are counted
+     - An acknowledgment is counted at the sixth edge of ``core_clk`` after its handshake. One accepted six or more
+       edges before ``reg_req`` rises is counted before the write and replaced by it, and one accepted after
+       ``reg_ack`` rises adds to the written value. One accepted in between may do either.
    * - a register write and a record or acknowledgment that reads the register
      - Every record and acknowledgment accepted after ``reg_ack`` rises for the write uses the new value. One accepted
        earlier may use either value.
@@ -403,5 +437,8 @@ Where requests meet
      - The access ends without a response. A write is either applied whole or not at all. You must lower ``reg_req``
        after the reset and start the access again, since the port takes a request only after it has seen
        ``reg_req`` low.
+   * - ``core_rst_n`` or ``reg_rst_n`` while acknowledgments are counted in ``ACK_DUPLICATE``
+     - A core reset clears the counter, and no acknowledgment accepted before the reset is counted after it. A register
+       reset alone leaves the counter counting, with its value unchanged.
    * - any transfer while ``core_rst_n`` is in effect
      - ``send_ready``, ``ack_ready``, ``rtx_valid`` and ``wupd_valid`` are low.

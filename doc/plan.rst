@@ -624,6 +624,48 @@ utilization at 408 rows, which the floorplan now holds. The outline never grows.
 derivative puts ``PATHS`` behind the define, with four as the default, and the released block's netlist is proved
 equal to the RTL of release 1.0 (``make equivalence-release``).
 
+First ECO of the eight-path derivative
+--------------------------------------
+
+The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138, counter 14 of the register bank, which counts
+acknowledgments that change nothing in their connection's state. The change is made on the derivative's signed-off
+routed layout, so it is kept small and local, and the frozen RTL stays as it is. The RTL change is a patch that make
+applies to a copy of the sources (``make VARIANT=8path_eco1``, design description ``design_8path_eco1.json``,
+sign-off configuration ``tx_scoreboard_8path_eco1``). Ports, words, cycles, the outline and every target are those of
+the derivative, and every other register keeps its function.
+
+Duplicate acknowledgments
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An acknowledgment that is counted in ``ACKED`` is also counted in ``ACK_DUPLICATE`` when step 2 of Acknowledgments
+leaves the base where it was (B' = B) and step 4 sets no acknowledged bit that was 0. It is judged on the state that
+the order of requests gives it, after every earlier acknowledgment and every send record accepted at its own edge or
+before. An acknowledgment counted in ``ACK_SLICE`` or ``ACK_DROPPED`` is not merged and is not counted.
+
+Some cases follow from these rules. A new packet recorded at the acknowledgment's edge is already in flight, so a SACK
+bit of its PSN acknowledges it afresh and the acknowledgment is not counted. After an open at the same edge, the
+acknowledgment is judged on the new session. Step 4 ignores every SACK bit outside the window from B' to N - 1, so such
+a bit never stops an acknowledgment from being counted, and this includes a bit above N - 1, for a PSN that has not
+been sent. An acknowledgment with an old cumulative PSN leaves the base in place and is counted when its SACK bits add
+nothing. Lost bits, retransmission marks and path maxima play no part. An acknowledgment whose connection is opened
+again while it is in the pipeline is still counted on its old session, as ``ACKED`` counts it.
+
+Place in the pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The decision is made in A4, beside the merge loop, which already holds the forwarded state there. The SACK bits that
+A3 has clipped to the window after the move (``a3_sack``) are compared with the acknowledged bits that they will be
+merged into: the result of the operation one ahead (``a4_acked``) when it is on the same connection (``a3_loop``), or
+else the row with the older copies in flight (``a3_acked``). Each comparison is reduced to one bit on its own and
+``a3_loop`` picks between them, so the loop multiplexer keeps its single load. A new A4 flop with a synchronous reset,
+``a4_none_newly_acked``, is set for a merged acknowledgment (``a3_ack``) that sets no new bit.
+
+The base move is tested after that register, on ``a4_move``, so that ``a3_move``, which feeds the comparison of every
+path maximum, gains no load. The test shares the zero detector that the next-PSN decrement already uses. The event
+``ev_ack_duplicate`` then goes to the register bank beside ``ev_ack_dropped``, where it is registered with the other
+events and counted by the bank's counter loop, one edge after ``ACKED`` counts the same acknowledgment. The read
+data and error flops of the register port answer at 0x0138, and no other register changes its next state.
+
 Budgets
 -------
 
