@@ -666,6 +666,48 @@ path maximum, gains no load. The test shares the zero detector that the next-PSN
 events and counted by the bank's counter loop, one edge after ``ACKED`` counts the same acknowledgment. The read
 data and error flops of the register port answer at 0x0138, and no other register changes its next state.
 
+Size
+~~~~
+
+Synthesis of the patched sources at four threads gives these figures against the derivative's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, derivative
+     - cells, first ECO
+     - difference
+     - new flops
+   * - ``u_merge``
+     - 2,271
+     - 2,526
+     - +255
+     - 1
+   * - ``u_bank``
+     - 2,685
+     - 2,841
+     - +156
+     - 33
+   * - other units and top
+     - 52,856
+     - 53,181
+     - +325
+     - 0
+   * - total
+     - 57,812
+     - 58,548
+     - +736
+     - 34
+
+The new flops are ``u_merge/a4_none_newly_acked``, the counter ``u_bank/count[14]`` and its event bit
+``u_bank/pulse_seen[13]``. In ``u_merge`` 253 gates serve only the new flop and the event, about one for each of
+the 256 bits compared. In ``u_bank`` 97 gates serve only the new counter (its incrementer and write multiplexer), and
+most of the rest of its difference is the wider read multiplexer and address decode. The other units gain no
+connection, and their difference comes from synthesis mapping the whole block afresh. It will not appear in the
+physical ECO, which adds only the new logic to the routed layout. Synthesis met the clock by its layout estimate
+with 3 ps to spare, as it did for the derivative.
+
 Budgets
 -------
 
