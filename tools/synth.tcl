@@ -60,6 +60,11 @@ if {[info exists ::env(RTL_DEFINES)]} {
 read_rtl -top tx_scoreboard $sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Extra constraints of synthesis alone, such as the ECO's margin for the routed clock tree
+if {[info exists ::env(SYNTH_EXTRA_SDC)] && $::env(SYNTH_EXTRA_SDC) ne ""} {
+    read_sdc $::env(SYNTH_EXTRA_SDC)
+}
+
 # Keep every instantiated clock gate, also one whose enable is constant
 set gates [get_cells -hierarchical u_icg]
 set_dont_touch $gates

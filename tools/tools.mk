@@ -10,6 +10,7 @@ EQCHECK ?= eqcheck
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tx_scoreboard.v
 SYNTH_THREADS ?= 4
+SYNTH_EXTRA_SDC ?=
 RTL_FILES = $(call design_files,$(DESIGN_JSON))
 SDC_FILES = $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_VIEWS = $(wildcard $(TECH_DIR)/lef/*.lef $(TECH_DIR)/setRC.tcl $(TECH_DIR)/lib/NLDM/*_SS_* \
@@ -19,12 +20,12 @@ SYNTH_VIEWS = $(wildcard $(TECH_DIR)/lef/*.lef $(TECH_DIR)/setRC.tcl $(TECH_DIR)
 $(SYNTH_DIR)/inputs.sha: FORCE $(TECH_STAMP)
 	@test -f $(DESIGN_JSON) || { echo "synthesis: $(DESIGN_JSON) not found"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call hash_stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SYNTH_VIEWS))
+	$(call hash_stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SYNTH_EXTRA_SDC) $(SYNTH_VIEWS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files from $(DESIGN_JSON)"
 	rm -rf $(SYNTH_DIR)/stages
-	RTL_DEFINES="$(RTL_DEFINES)" $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
+	RTL_DEFINES="$(RTL_DEFINES)" SYNTH_EXTRA_SDC="$(SYNTH_EXTRA_SDC)" $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl \
 	  $(TECH_DIR) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/area.txt
 
