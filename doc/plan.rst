@@ -708,6 +708,44 @@ connection, and their difference comes from synthesis mapping the whole block af
 physical ECO, which adds only the new logic to the routed layout. Synthesis met the clock by its layout estimate
 with 3 ps to spare, as it did for the derivative.
 
+Physical ECO
+~~~~~~~~~~~~
+
+The change is made on the derivative's routed layout of release 1.1, which make rebuilds from the committed files.
+Synthesis maps the patched sources with 300 ps more setup uncertainty on ``core_clk`` than the mode's constraints,
+since the new cells can be buffered and sized on the layout but not rebuilt. The patch compares three netlists: the
+frozen synthesis, the patched synthesis and the netlist of the routed layout. A register, port or macro input whose
+logic has another structure in the two syntheses is compared on 1,024 random patterns, and inside ``u_bank`` and
+``u_merge`` also by a satisfiability proof. The cone of each new or changed register is then copied from the patched
+synthesis, and the copy stops at every net that the routed layout already carries with the same function, found by
+structure or by proof. Cells of the routed layout that no register reads any more are removed. New registers become
+scan flops, take the clock leaf and scan enable of the nearest standing flop and join the scan chain that passes
+nearest. New cells are placed at the mean of the pins they join and legalized with every standing cell locked, and
+only the nets whose pins changed are routed again. A first repair may rebuild the new cells while every standing
+cell is held, and the last one adds buffers and resizes cells only. The same ECO puts a buffer beside every data
+input whose first cell stands more than 10 um from its pin (``send_data[10]``, ``send_data[13]`` and ``scan_en``, at
+97 to 29 um).
+
+Before its first layout run the patch gave 623 cells (34 of them flops) and 327 cells of the routed layout to remove,
+with 1,093 cut points. The repair was estimated at up to 400 buffers and resized cells, and each new cell and each
+cut point or removed cell's input touches one standing net. The ECO's own targets follow from that estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - target
+   * - cells added
+     - 623 from the patch, 3 input buffers, up to 400 from repair
+     - at most 1,200
+   * - cells moved
+     - none
+     - 0
+   * - nets routed again
+     - about 700 new nets, 1,900 standing nets that gain or lose a pin, 800 from repair
+     - at most 5,000
+
 Budgets
 -------
 
