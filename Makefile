@@ -23,6 +23,9 @@ DESIGN_JSON := design_$(VARIANT).json
 SIGNOFF_NAME := tx_scoreboard_$(VARIANT)
 PIN_ORDER := flow/pin_order_$(firstword $(subst _, ,$(VARIANT))).cfg
 endif
+ifeq ($(VARIANT),8path_eco1)
+FINAL_INPUT := $(BUILD)/flow/eco1_repair.odb
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 SDC_SHIFT := constraints/shift/tx_scoreboard.sdc

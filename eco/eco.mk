@@ -25,8 +25,56 @@ $(ECO1_SOURCE)/patched: $(ECO1_SOURCE)/inputs.sha
 
 eco1-source: $(ECO1_SOURCE)/patched
 
-# Builds of the ECO read the patched copy
+# Builds of the ECO read the patched copy, and synthesis maps the new logic for the routed clock tree
 ifeq ($(VARIANT),8path_eco1)
+SYNTH_EXTRA_SDC := constraints/eco1/synthesis.sdc
 $(SYNTH_DIR)/inputs.sha: $(ECO1_SOURCE)/patched
 test-function: $(ECO1_SOURCE)/patched
+endif
+
+# ECO stages on the derivative's routed layout
+# The start is the derivative's final database, rebuilt by make from the committed files. The patch
+# compares the frozen and the patched synthesis with the routed netlist and writes the edits; the
+# layout stages apply them, route what they touched and repair timing with buffers and sizes.
+ifeq ($(VARIANT),8path_eco1)
+ECO1_START_BUILD := build/8path/flow
+ECO1_START := $(ECO1_START_BUILD)/final.odb
+ECO1_FROZEN_SYNTH := build/8path/synth/tx_scoreboard.v
+ECO1_PATCH := $(ECO1_BUILD)/patch
+ECO1_EDITS := $(ECO1_PATCH)/edits.txt
+ECO1_CHANGED := u_bank u_merge
+ECO1_LIBERTY = $(filter-out %SRAM%,$(wildcard $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*))
+
+.PHONY: eco1-start eco1-patch eco1-layout
+
+eco1-start:
+	$(MAKE) VARIANT=8path flow-final
+
+$(ECO1_START) $(ECO1_START_BUILD)/final.v $(ECO1_FROZEN_SYNTH): | eco1-start ;
+
+$(ECO1_PATCH)/inputs.sha: FORCE | $(SYNTH_NETLIST) $(ECO1_START)
+	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO1_FROZEN_SYNTH) $(ECO1_START_BUILD)/final.v)
+
+$(ECO1_EDITS): $(ECO1_PATCH)/inputs.sha
+	@mkdir -p $(ECO1_PATCH)/proofs
+	python3 scripts/eco_patch.py --old $(ECO1_FROZEN_SYNTH) --new $(SYNTH_NETLIST) --routed $(ECO1_START_BUILD)/final.v \
+	  --liberty $(ECO1_LIBERTY) --macro-lef $(TECH_DIR)/lef/fakeregfile_128x64.lef --changed $(ECO1_CHANGED) \
+	  --work $(ECO1_PATCH)/proofs --edits $@.new --report $(ECO1_PATCH)/patch.rpt
+	@mv $@.new $@
+
+eco1-patch: $(ECO1_EDITS)
+
+$(FLOW_STAMPS)/eco1_patch.sha: FORCE | $(ECO1_START) $(ECO1_EDITS)
+	$(call flow_stamp,flow/eco1.tcl flow/eco1_patch.tcl flow/eco_round.tcl $(FLOW_COMMON) $(ECO1_START) $(ECO1_EDITS))
+
+$(FLOW_BUILD)/eco1_patch.odb: $(FLOW_STAMPS)/eco1_patch.sha
+	$(call flow_run,eco1,STAGE_INPUT=$(ECO1_START) ECO1_EDITS=$(ECO1_EDITS))
+
+$(FLOW_STAMPS)/eco1_repair.sha: FORCE | $(FLOW_BUILD)/eco1_patch.odb
+	$(call flow_stamp,flow/eco1_repair.tcl flow/eco_round.tcl $(FLOW_COMMON) $(FLOW_BUILD)/eco1_patch.odb $(ECO1_EDITS))
+
+$(FLOW_BUILD)/eco1_repair.odb: $(FLOW_STAMPS)/eco1_repair.sha
+	$(call flow_run,eco1_repair,STAGE_INPUT=$(FLOW_BUILD)/eco1_patch.odb ECO1_EDITS=$(ECO1_EDITS))
+
+eco1-layout: $(FLOW_BUILD)/eco1_repair.odb
 endif

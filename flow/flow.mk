@@ -106,7 +106,7 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_STAMPS)/route.sha
 # parasitics, so that a clean build repeats it.
 ECO_EDITS ?= $(if $(VARIANT),flow/eco_derivative.tcl)
 ECO_SPEF_DIR ?= $(if $(VARIANT),,$(SIGNOFF_OUT)/parasitics)
-FINAL_INPUT := $(if $(ECO_EDITS),$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb)
+FINAL_INPUT ?= $(if $(ECO_EDITS),$(FLOW_BUILD)/7_eco.odb,$(FLOW_BUILD)/6_route.odb)
 
 $(FLOW_STAMPS)/eco.sha: FORCE | $(FLOW_BUILD)/6_route.odb
 	@test -n "$(ECO_EDITS)" || { echo "flow: give ECO_EDITS, the script of edits"; exit 1; }
