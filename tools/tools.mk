@@ -11,6 +11,11 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tx_scoreboard.v
 SYNTH_THREADS ?= 4
 SYNTH_EXTRA_SDC ?=
+
+# The tool's own options of the derivative's first ECO
+ifeq ($(VARIANT),8path_eco1)
+PNR_HOOKS := tools/eco1_hooks.tcl
+endif
 RTL_FILES = $(call design_files,$(DESIGN_JSON))
 SDC_FILES = $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_VIEWS = $(wildcard $(TECH_DIR)/lef/*.lef $(TECH_DIR)/setRC.tcl $(TECH_DIR)/lib/NLDM/*_SS_* \
