@@ -78,3 +78,18 @@ $(FLOW_BUILD)/eco1_repair.odb: $(FLOW_STAMPS)/eco1_repair.sha
 
 eco1-layout: $(FLOW_BUILD)/eco1_repair.odb
 endif
+
+# Layouts of releases 1.0 and 1.1
+# Both designs are rebuilt from the frozen sources and scripts, and their DEF and GDS must equal those of
+# the release runs. The bad case changes one digest and must fail.
+.PHONY: release-digests release-digests-bad
+
+release-digests:
+	$(MAKE) VARIANT= flow-final
+	$(MAKE) VARIANT=8path flow-final
+	python3 scripts/gds_digest.py --check runs/release_digests.txt
+
+release-digests-bad:
+	@if python3 scripts/gds_digest.py --check tests/cases/release_digests_changed.txt; then \
+	  echo "release digests: the check passed a changed digest"; exit 1; fi
+	@echo "release digests: the changed digest is refused as it must be"
