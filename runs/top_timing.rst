@@ -154,14 +154,20 @@ therefore at the outputs: +10.2 ps at ``rtx_data`` in the released block, and in
 ``rtx_data``, +5.9 ps at ``wupd_data`` and +8.1 ps at ``send_ready``. Every slack in both tops is positive. Setup has
 at least +421 ps at every port at SS, the worst at ``rtx_ready``.
 
-The sign-off command times the same budgets with about 20 ps more hold at the ``core_clk`` outputs. The budgets count
-from the register nearest the mean clock arrival, and the constraints' helper picks a different one in each tool at
-FF. In the derivative, the place-and-route tool takes ``u_merge/a4_tags[341]$_DFF_P_`` (late arrival 226.5 ps), and
-``sta`` on the same netlist, SPEF and constraints takes ``u_scan/g_stored[1].tag1[39]$_DFF_P_`` (195.3 ps), which
-gives +42.8 and +63.4 ps at ``rtx_data[8]`` (sign-off reported +62.2 ps for the retransmit outputs, from its own
-extraction). Against the integration notes' margins, which come from sign-off, the routed top takes 55 to 71 ps at FF
-from the derivative's ``core_clk`` outputs (``rtx_data`` +62.2 to +3.7 ps, ``send_ready`` +79.5 to +8.1 ps). The
-inputs agree between the two tools within 3.5 ps.
+The sign-off command times the same budgets with about 20 ps more hold at the ``core_clk`` outputs. The two timers
+read an output delay with a reference pin differently. Sign-off's timer, like ``sta``, counts an output's hold from
+the early clock arrival at the reference register, with no reconvergence credit. The place-and-route tool counts it
+from the late arrival, less the credit for the trunk that the reference shares with the launching register. In the
+derivative at FF, ``rtx_data[8]`` is therefore held against 195.3 ps in ``sta`` and against 226.5 less 10.6 ps in the
+place-and-route tool, which gives +63.4 and +42.8 ps on the same netlist, SPEF and constraints. Sign-off gave +62.2
+ps, from its own extraction. The register that the constraints' helper picks also differs between the tools
+(``u_scan/g_stored[1].tag1[39]$_DFF_P_`` and ``u_merge/a4_tags[341]$_DFF_P_``), but that is worth less than 1 ps. Some
+27 registers lie within 0.01 ps of the mean arrival, so the pick follows the last digits of each timer's delays, and
+each tool's slack moves by 0.4 ps when it is given the other's register. Hold repair in the place-and-route tool keeps
+the 20 ps at these outputs unless the output delays are restated against the reference's early arrival. Against the
+integration notes' margins, which come from sign-off, the routed top takes 55 to 71 ps at FF from the derivative's
+``core_clk`` outputs (``rtx_data`` +62.2 to +3.7 ps, ``send_ready`` +79.5 to +8.1 ps). The inputs agree between the
+two tools within 3.5 ps.
 
 The paths inside the block kept their slack to 0.01 ps in both tops at every corner: the worst internal hold at FF
 is +8.68 ps on ``core_clk`` in the released block and +9.68 ps in the derivative (+8.6 ps in sign-off's own
