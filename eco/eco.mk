@@ -39,7 +39,6 @@ endif
 ifeq ($(VARIANT),8path_eco1)
 ECO1_START_BUILD := build/8path/flow
 ECO1_START := $(ECO1_START_BUILD)/final.odb
-ECO1_FROZEN_SYNTH := build/8path/synth/tx_scoreboard.v
 ECO1_PATCH := $(ECO1_BUILD)/patch
 ECO1_EDITS := $(ECO1_PATCH)/edits.txt
 ECO1_CHANGED := u_bank u_merge
@@ -47,17 +46,18 @@ ECO1_LIBERTY = $(filter-out %SRAM%,$(wildcard $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*
 
 .PHONY: eco1-start eco1-patch eco1-layout
 
+# The derivative's build must not take this build's hooks, which the flow exports.
 eco1-start:
-	$(MAKE) VARIANT=8path flow-final
+	$(MAKE) VARIANT=8path PNR_HOOKS= flow-final
 
-$(ECO1_START) $(ECO1_START_BUILD)/final.v $(ECO1_FROZEN_SYNTH): | eco1-start ;
+$(ECO1_START) $(ECO1_START_BUILD)/final.v: | eco1-start ;
 
 $(ECO1_PATCH)/inputs.sha: FORCE | $(SYNTH_NETLIST) $(ECO1_START)
-	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO1_FROZEN_SYNTH) $(ECO1_START_BUILD)/final.v)
+	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO1_START_BUILD)/final.v)
 
 $(ECO1_EDITS): $(ECO1_PATCH)/inputs.sha
 	@mkdir -p $(ECO1_PATCH)/proofs
-	python3 scripts/eco_patch.py --old $(ECO1_FROZEN_SYNTH) --new $(SYNTH_NETLIST) --routed $(ECO1_START_BUILD)/final.v \
+	python3 scripts/eco_patch.py --new $(SYNTH_NETLIST) --routed $(ECO1_START_BUILD)/final.v \
 	  --liberty $(ECO1_LIBERTY) --macro-lef $(TECH_DIR)/lef/fakeregfile_128x64.lef --changed $(ECO1_CHANGED) \
 	  --work $(ECO1_PATCH)/proofs --edits $@.new --report $(ECO1_PATCH)/patch.rpt
 	@mv $@.new $@
@@ -85,8 +85,8 @@ endif
 .PHONY: release-digests release-digests-bad
 
 release-digests:
-	$(MAKE) VARIANT= flow-final
-	$(MAKE) VARIANT=8path flow-final
+	$(MAKE) VARIANT= PNR_HOOKS= flow-final
+	$(MAKE) VARIANT=8path PNR_HOOKS= flow-final
 	python3 scripts/gds_digest.py --check runs/release_digests.txt
 
 release-digests-bad:

@@ -87,12 +87,12 @@ proc eco1_repair {} {
     }
   }
   set_dont_touch [get_cells $standing]
-  repair_timing -setup -setup_margin $::setup_margin {*}$::eco_repair_options
+  repair_timing -setup -setup_margin $::setup_margin {*}$::eco_setup_options
   unset_dont_touch [get_cells $standing]
   report_stage_timing eco1_patch_repaired
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_last_gasp {*}$::eco_repair_options
-  repair_timing -hold -hold_margin $::hold_margin {*}$::eco_repair_options
+    -skip_last_gasp {*}$::eco_setup_options
+  repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options
 }
 set patch_cells_sorted [lsort $patch_cells]
 eco_round eco1_repair $build/reports/eco1_repair_drc.rpt

@@ -11,5 +11,6 @@ set eco_prefix eco1_
 set eco_port_distance 10
 set eco_port_buffer BUFx2_ASAP7_75t_R
 
-# Options of the ECO's timing repair that only the tool's own hook file may give
-set eco_repair_options {}
+# Options of the ECO's timing repair that only the tool's own hook file gives
+set eco_setup_options {}
+set eco_hold_options {}

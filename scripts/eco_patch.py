@@ -11,7 +11,6 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser(description="Patch a routed netlist to a new synthesis of changed RTL.")
-parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
 parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
 parser.add_argument("--routed", required=True, help="netlist written from the routed database")
 parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries of one corner")
@@ -25,6 +24,7 @@ parser.add_argument("--work", required=True, help="folder for the solver's files
 parser.add_argument("--edits", required=True, help="edit list written for the layout stage")
 parser.add_argument("--report", required=True, help="summary of the patch")
 args = parser.parse_args()
+os.makedirs(args.work, exist_ok=True)
 
 
 def say(text):
@@ -323,10 +323,9 @@ def flatten(modules, top, library, label):
 library = read_liberty(args.liberty)
 read_macro_lef(args.macro_lef, library)
 say(f"{len(library)} cells read from {len(args.liberty)} libraries")
-old = flatten(read_verilog(args.old), args.top, library, "old")
 new = flatten(read_verilog(args.new), args.top, library, "new")
 routed = flatten(read_verilog(args.routed), args.top, library, "routed")
-for netlist in (old, new, routed):
+for netlist in (new, routed):
     say(f"{netlist.label}: {len(netlist.cells)} cells, {len(netlist.driver)} driven nets")
 
 
@@ -552,10 +551,10 @@ def signatures(netlist):
     return values
 
 
-say(f"{take_names(new, old)} registers of the new synthesis take their frozen names")
-old_value = signatures(old)
+say(f"{take_names(new, routed)} registers of the new synthesis take their routed names")
+routed_value = signatures(routed)
 new_value = signatures(new)
-say(f"signatures of {args.patterns} patterns: {len(old_value)} old nets, {len(new_value)} new nets")
+say(f"signatures of {args.patterns} patterns: {len(routed_value)} routed nets, {len(new_value)} new nets")
 
 
 # Structural keys
@@ -586,12 +585,12 @@ def structure(netlist):
     return key_of
 
 
-old_key = structure(old)
+routed_key = structure(routed)
 new_key = structure(new)
 
 
 # Proofs by the solver
-# Each query asks whether a new net and an old net can differ; unsat proves them equal. Queries of one
+# Each query asks whether a new net and a routed net can differ; unsat proves them equal. Queries of one
 # batch share one file and one solver run.
 batch_number = 0
 
@@ -626,9 +625,9 @@ def prove(pairs, timeout_ms=20000):
         return names
 
     new_names = define(new, "n", [pair[0] for pair in pairs])
-    old_names = define(old, "o", [pair[1] for pair in pairs])
-    for new_net, old_net in pairs:
-        lines.append(f"(push) (assert (xor {new_names[new_net]} {old_names[old_net]})) (check-sat) (pop)")
+    routed_names = define(routed, "r", [pair[1] for pair in pairs])
+    for new_net, routed_net in pairs:
+        lines.append(f"(push) (assert (xor {new_names[new_net]} {routed_names[routed_net]})) (check-sat) (pop)")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True)
@@ -650,11 +649,11 @@ def endpoints(netlist):
             base = pin.split("[")[0]
             if kind.pins.get(pin, kind.pins.get(base)) != "input":
                 continue
-            if base in ("CLK", "clk", "rclk", "wclk", "GCLK"):
+            if base in ("CLK", "clk", "rclk", "wclk", "GCLK", "SE", "SI"):
                 continue
             points[(cell, pin)] = net
     for port, direction in netlist.ports.items():
-        if direction == "output":
+        if direction == "output" and not port.startswith("scan_out["):
             points[("port", port)] = port
     return points
 
@@ -663,9 +662,9 @@ def in_changed(cell):
     return any(cell == prefix or cell.startswith(prefix + "/") for prefix in args.changed)
 
 
-old_points = endpoints(old)
+routed_points = endpoints(routed)
 new_points = endpoints(new)
-removed_points = sorted(point for point in old_points if point not in new_points)
+removed_points = sorted(point for point in routed_points if point not in new_points)
 if removed_points:
     for point in removed_points[:20]:
         say(f"gone: {point}")
@@ -676,19 +675,19 @@ changed = []
 to_prove = []
 same_structure = same_signature = 0
 for point, net in sorted(new_points.items()):
-    if point not in old_points:
+    if point not in routed_points:
         changed.append((point, "new"))
         continue
-    old_net = old_points[point]
-    if new_key(net) == old_key(old_net):
+    routed_net = routed_points[point]
+    if new_key(net) == routed_key(routed_net):
         same_structure += 1
-    elif new_value[net] != old_value[old_net]:
+    elif new_value[net] != routed_value[routed_net]:
         changed.append((point, "changed"))
     elif in_changed(point[0]):
         to_prove.append(point)
     else:
         same_signature += 1
-verdicts = prove([(new_points[point], old_points[point]) for point in to_prove])
+verdicts = prove([(new_points[point], routed_points[point]) for point in to_prove])
 for point, equal in zip(to_prove, verdicts):
     if not equal:
         changed.append((point, "changed"))
@@ -700,38 +699,19 @@ for point, state in changed:
         raise SystemExit(f"eco patch: output port {point[1]} changes, which this patch does not handle")
 
 
-def routed_net(old_net):
-    # The routed net with the old net's function, found through its driver
-    if old_net in old.ports:
-        return old_net if old_net in routed.ports else None
-    driver = old.driver.get(old_net)
-    if driver is None:
-        return None
-    cell, pin = driver
-    if cell not in routed.cells:
-        return None
-    if not leaf(old, cell) and cell_class(routed.kinds[cell]) != cell_class(old.kinds[cell]):
-        return None
-    if leaf(old, cell) and pin not in routed.cells[cell]:
-        return None
-    return routed.cells[cell].get(pin)
-
-
-# Old nets that the routed design still carries, by structure and by signature
-old_by_key = {}
-old_by_value = collections.defaultdict(list)
-for net in list(old.driver) + [port for port, direction in old.ports.items() if direction == "input"]:
-    if routed_net(net) is None:
-        continue
-    old_by_key.setdefault(old_key(net), net)
-    old_by_value[old_value[net]].append(net)
+# Routed nets by structure and by signature, the candidates for cut points
+routed_by_key = {}
+routed_by_value = collections.defaultdict(list)
+for net in list(routed.driver) + [port for port, direction in routed.ports.items() if direction == "input"]:
+    routed_by_key.setdefault(routed_key(net), net)
+    routed_by_value[routed_value[net]].append(net)
 
 
 def scope(net):
     return net.rpartition("/")[0]
 
 
-# Cone of each changed endpoint, cut where an old net of the same function exists in the routed design
+# Cone of each changed endpoint, cut where the routed design has a net of the same function
 added = {}
 new_registers = set()
 reached = {}
@@ -743,19 +723,19 @@ def settle(wave):
     # Find each net of the wave in the routed design, or add its driver and return its inputs
     proposals = []
     for net in wave:
-        match = old_by_key.get(new_key(net))
+        match = routed_by_key.get(new_key(net))
         if match is not None:
-            reached[net] = ("routed", routed_net(match))
+            reached[net] = ("routed", match)
             cuts["structure"] += 1
             continue
-        candidates = old_by_value.get(new_value[net], [])
+        candidates = routed_by_value.get(new_value[net], [])
         near = [other for other in candidates if scope(other) == scope(net)]
         for other in (near + [other for other in candidates if scope(other) != scope(net)])[:CANDIDATES]:
             proposals.append((net, other))
     verdicts = prove(proposals)
     for (net, other), equal in zip(proposals, verdicts):
         if equal and net not in reached:
-            reached[net] = ("routed", routed_net(other))
+            reached[net] = ("routed", other)
             cuts["proof"] += 1
     following = []
     for net in wave:
