@@ -65,7 +65,8 @@ include eco/eco.mk
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
 # runs through global placement with its gates, the placed netlist is proved equal to the RTL, and the early
 # sign-off judges the placed DEF. The released block and the eight-path derivative run side by side, each on
-# half of the cores, once the shared technology is derived.
+# half of the cores, once the shared technology is derived. The function checks of the derivative's first ECO,
+# on its patched sources, follow the released block's.
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-design test-function test-early
@@ -86,11 +87,17 @@ test: $(TECH_STAMP)
 	$(MAKE) tech-check
 	@mkdir -p $(TEST_LOGS)
 	@start=$$(date +%s); \
-	$(MAKE) SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/released.log 2>&1 & released=$$!; \
+	{ code=0; $(MAKE) SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/released.log 2>&1 || code=$$?; \
+	  echo $$code > $(TEST_LOGS)/released.status; echo "test: released block done after $$(( $$(date +%s) - start )) s"; \
+	  code=0; $(MAKE) VARIANT=8path_eco1 SIGNOFF_CORES=7 test-function > $(TEST_LOGS)/eco1.log 2>&1 || code=$$?; \
+	  echo $$code > $(TEST_LOGS)/eco1.status; \
+	  echo "test: first ECO of the derivative done after $$(( $$(date +%s) - start )) s"; } & first=$$!; \
 	$(MAKE) VARIANT=8path SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/derivative.log 2>&1 & derivative=$$!; \
-	status=0; wait $$released || status=1; echo "test: released block done after $$(( $$(date +%s) - start )) s"; \
-	wait $$derivative || status=$$((status + 2)); echo "test: derivative done after $$(( $$(date +%s) - start )) s"; \
-	for name in released derivative; do echo "== $$name design"; cat $(TEST_LOGS)/$$name.log; done; \
+	status=0; wait $$derivative || status=2; echo "test: derivative done after $$(( $$(date +%s) - start )) s"; \
+	wait $$first || true; \
+	[ "$$(cat $(TEST_LOGS)/released.status)" = 0 ] || status=$$((status + 1)); \
+	[ "$$(cat $(TEST_LOGS)/eco1.status)" = 0 ] || status=$$((status + 4)); \
+	for name in released derivative eco1; do echo "== $$name design"; cat $(TEST_LOGS)/$$name.log; done; \
 	[ $$status -eq 0 ] || { echo "test: FAIL ($$status)"; exit 1; }
 	@echo "test: PASS"
 

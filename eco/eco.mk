@@ -77,6 +77,17 @@ $(FLOW_BUILD)/eco1_repair.odb: $(FLOW_STAMPS)/eco1_repair.sha
 	$(call flow_run,eco1_repair,STAGE_INPUT=$(FLOW_BUILD)/eco1_patch.odb ECO1_EDITS=$(ECO1_EDITS))
 
 eco1-layout: $(FLOW_BUILD)/eco1_repair.odb
+
+# Picture of where the ECO's cells went, committed under runs/
+.PHONY: eco1-picture
+
+eco1-picture: $(FLOW_BUILD)/final.def
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWS) START_DEF=$(ECO1_START_BUILD)/final.def ECO1_EDITS=$(ECO1_EDITS) \
+	  PICTURE=$(BUILD)/pictures/eco1_cells.png openroad -no_init -no_splash -threads $(PICTURE_THREADS) \
+	  scripts/eco_picture.tcl > $(BUILD)/pictures/eco1_cells.log 2>&1 || { tail -n 20 $(BUILD)/pictures/eco1_cells.log; exit 1; }
+	@grep '^eco picture:' $(BUILD)/pictures/eco1_cells.log
+	cp $(BUILD)/pictures/eco1_cells.png runs/layout_8path_eco1_cells.png
 endif
 
 # Layouts of releases 1.0 and 1.1
