@@ -59,10 +59,17 @@ $(ECO1_EDITS): $(ECO1_PATCH)/inputs.sha
 	@mkdir -p $(ECO1_PATCH)/proofs
 	python3 scripts/eco_patch.py --new $(SYNTH_NETLIST) --routed $(ECO1_START_BUILD)/final.v \
 	  --liberty $(ECO1_LIBERTY) --macro-lef $(TECH_DIR)/lef/fakeregfile_128x64.lef --changed $(ECO1_CHANGED) \
-	  --work $(ECO1_PATCH)/proofs --edits $@.new --report $(ECO1_PATCH)/patch.rpt
+	  --work $(ECO1_PATCH)/proofs --edits $@.new --report $(ECO1_PATCH)/patch.rpt \
+	  --removed $(ECO1_PATCH)/tx_scoreboard_8path_eco1_removed.toml
 	@mv $@.new $@
 
 eco1-patch: $(ECO1_EDITS)
+
+# The removed cells' list that the sign-off configuration includes, committed and compared as rebuilt
+.PHONY: eco1-removed
+
+eco1-removed: $(ECO1_EDITS)
+	cp $(ECO1_PATCH)/tx_scoreboard_8path_eco1_removed.toml signoff/
 
 $(FLOW_STAMPS)/eco1_patch.sha: FORCE | $(ECO1_START) $(ECO1_EDITS)
 	$(call flow_stamp,flow/eco1.tcl flow/eco1_patch.tcl flow/eco_round.tcl $(FLOW_COMMON) $(ECO1_START) $(ECO1_EDITS))

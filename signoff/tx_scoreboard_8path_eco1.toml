@@ -1,5 +1,5 @@
 # First ECO of the eight-path derivative: sign-off configuration
-include = "signoff/tx_scoreboard_8path_eco1.limits.toml"
+include = ["signoff/tx_scoreboard_8path_eco1.limits.toml", "signoff/tx_scoreboard_8path_eco1_removed.toml"]
 design = "design_8path_eco1.json"
 patience = 3
 
@@ -117,3 +117,8 @@ max = 5000
 
 [power]
 workload = "test=workload"
+
+# Committed lists and views, written again by make
+[[rebuilt]]
+committed = "signoff/tx_scoreboard_8path_eco1_removed.toml"
+built = "build/8path_eco1/patch/tx_scoreboard_8path_eco1_removed.toml"
