@@ -267,3 +267,96 @@ The cases below hold at eight paths.
        (``u_scan`` 5,846 registers, 4,809 at four paths), the queue keeps 32 words of 40 bits, and the credit counts
        operations, not paths. The core reset clears no macro at either size. ``registers``, ``sessions``,
        ``core_reset``, ``both_resets`` and ``latency`` (8 edges on paths 0, 5, 7 and 2) pass at eight paths.
+
+Review of the first ECO of the eight-path derivative
+----------------------------------------------------
+
+The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138, counter 14 of the register bank, to the
+derivative's routed layout of release 1.1. The change was worked through against the plan's Acknowledgments, Loss,
+Pipeline, Resets and First ECO of the eight-path derivative sections and the interface description's register table
+and Where requests meet, with the RTL patch, the derivative's routed layout and the ECO's first layout (``make
+VARIANT=8path_eco1 eco1-layout``). The fixes below are not yet in the plan. The ECO's bench patch is still empty, so no
+bench case covers the counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan removes every cell of the routed layout that no register reads any more, 327 in its estimate and 326
+       in the first layout (``rebuffer778`` and ``u_bank/_3025_`` among them). The ECO's sign-off configuration keeps
+       ``placement`` in its ``[frozen]`` table, which sign-off reads as no start cell moved or removed, so the
+       ``frozen`` check fails on each of these cells and the ECO cannot pass sign-off as planned.
+     - serious
+     - The ``[frozen]`` table names the cells that the patch removes as exceptions, with the reason, and the ECO's
+       targets gain ``cells_removed`` at most 400 from the same estimate.
+     - sign-off ``frozen`` of ``tx_scoreboard_8path_eco1``, not yet run on the first layout
+   * - F2
+     - Each new flop joins the scan chain that passes nearest. In the first layout chain 2 gains 24 of the 34, chain 3
+       gains 9 and chain 5 one, so the ``core_clk`` chains run from 913 to 938 flops where the floorplan and scan
+       check allows a spread of one. A shift then takes 938 cycles, not the 914 that the derivative's integration notes
+       give, and chains 3 and 5 change whether they return their input complemented (923 inversions become 932, and
+       962 become 963). The plan says that no port or cycle changes.
+     - minor
+     - The new flops are spread so that every ``core_clk`` chain ends with 915 or 916 flops, handing flops across
+       the band boundaries where needed, and the floorplan and scan check is run on the ECO's final DEF. The ECO's
+       integration notes give its chain table.
+     - No test yet. The lengths above come from the scan description script run on the first layout's netlist.
+   * - F3
+     - The plan introduces the counter as one of acknowledgments that change nothing in their connection's state. With
+       ``LOSS_DISTANCE_0`` at 8, path 0's maximum at PSN 115 and PSN 110 on path 0 not acknowledged, the distance is
+       written to 3 and then the last acknowledgment is repeated. It leaves the base and every acknowledged bit as they
+       were, so it is counted in ``ACK_DUPLICATE``, yet it declares 110 lost, sets its lost bit, sends a descriptor
+       and counts in ``LOST``.
+     - minor
+     - The plan states the rule itself where it introduces the counter (no base move and no acknowledged bit set),
+       and Duplicate acknowledgments says that a counted acknowledgment may still declare losses after a loss
+       distance has changed.
+     - No test yet.
+   * - F4
+     - A read of ``ACK_DUPLICATE`` meets an acknowledgment that is being counted. One accepted two edges before
+       ``reg_req`` rises is counted at its sixth edge, which can fall before or after the edge at which the read
+       takes its value. The interface description gives the window for a write to the counter, but for a read of it
+       (or of any counter) it gives neither the outcome nor that the order is free.
+     - minor
+     - Where requests meet gives the read's window. The read returns the counter as it stood at one edge of
+       ``core_clk`` between ``reg_req`` rising and ``reg_ack`` rising, so it includes every acknowledgment accepted
+       six or more edges before ``reg_req`` rises and none accepted after ``reg_ack`` rises.
+     - No test yet.
+
+The cases below hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - result
+   * - counting rule and its place in the pipeline
+     - The outcomes come from Duplicate acknowledgments in the plan and the rows for ``ACK_DUPLICATE`` in Where
+       requests meet. The patch decides at A4 from ``a3_sack`` against ``a4_acked`` or ``a3_acked``, as ``a3_loop``
+       picks, and tests the base move on ``a4_move``. The cases were one acknowledgment repeated at spacings 1 to 5
+       (the loop, the ``a4_acked`` and ``a5_acked`` copies taken at A2, the write snoop at A1 and the macro row), a
+       repeat of SACK bits alone, one added bit, a base move alone, an old cumulative PSN, bits below B' and at or
+       above N, nothing in flight, a new packet, a retransmission or an open at the acknowledgment's edge, an open
+       while it is in the pipeline, and acknowledgments for another slice, on a closed connection or out of range.
+       Each has one outcome in the documents, and the patch gives it. The ports, words, credit and descriptor latency
+       do not change.
+   * - register bank and resets
+     - The counter counts at the sixth edge after the handshake, one after ``ACKED``. A write wins over the increment
+       of its cycle, the write window in Where requests meet holds, and the count wraps at 2^32. A core reset alone in
+       mid-traffic clears ``a4_none_newly_acked``, the event bit and the counter, and no acknowledgment accepted
+       before it is counted after it. A register reset alone leaves the counter counting. An access that waits out a
+       core reset reads 0, since ``ack_ready`` rises only at the third edge after ``core_rst_n`` rises.
+   * - size and layout estimate
+     - The targets add up from the plan's own figures: 623 + 3 + 400 = 1,026 cells against 1,200, and about
+       700 + 1,900 + 800 = 3,400 nets against 5,000, with one standing net for each new cell, cut point and removed
+       cell's input (1,093 cut points). The first layout added 697 standard cells (616 from the patch, 34 of them
+       flops, 3 input buffers and 78 from repair), moved or resized no standing cell, and routed 2,072 nets again in
+       the patch round. It kept the pins and outline and met setup by 130.9 ps at SS and hold by 8.4 ps at FF, with 23
+       of the new flops on one clock leaf (13 sinks before, 36 after).
