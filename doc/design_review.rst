@@ -295,7 +295,8 @@ bench case covers the counter.
      - serious
      - The ``[frozen]`` table names the cells that the patch removes as exceptions, with the reason, and the ECO's
        targets gain ``cells_removed`` at most 400 from the same estimate.
-     - sign-off ``frozen`` of ``tx_scoreboard_8path_eco1``, not yet run on the first layout
+     - sign-off ``frozen`` of ``tx_scoreboard_8path_eco1``, which on the first layout reports ``fail placement: 326
+       changes: rebuffer778 (removed)``, every change a removal
    * - F2
      - Each new flop joins the scan chain that passes nearest. In the first layout chain 2 gains 24 of the 34, chain 3
        gains 9 and chain 5 one, so the ``core_clk`` chains run from 913 to 938 flops where the floorplan and scan
