@@ -424,6 +424,9 @@ Where requests meet
      - An acknowledgment is counted at the sixth edge of ``core_clk`` after its handshake. One accepted six or more
        edges before ``reg_req`` rises is counted before the write and replaced by it, and one accepted after
        ``reg_ack`` rises adds to the written value. One accepted in between may do either.
+   * - a register read of ``ACK_DUPLICATE`` while acknowledgments are counted
+     - The value read counts every acknowledgment accepted six or more edges before ``reg_req`` rises and none accepted
+       after ``reg_ack`` rises. One accepted in between may or may not be in it.
    * - a register write and a record or acknowledgment that reads the register
      - Every record and acknowledgment accepted after ``reg_ack`` rises for the write uses the new value. One accepted
        earlier may use either value.

@@ -628,7 +628,8 @@ First ECO of the eight-path derivative
 --------------------------------------
 
 The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138, counter 14 of the register bank, which counts
-acknowledgments that change nothing in their connection's state. The change is made on the derivative's signed-off
+acknowledgments that neither move their connection's base nor acknowledge a packet afresh. Such an acknowledgment can
+still raise a path maximum or declare a loss, for example after a smaller loss distance is written. The change is made on the derivative's signed-off
 routed layout, so it is kept small and local, and the frozen RTL stays as it is. The RTL change is a patch that make
 applies to a copy of the sources (``make VARIANT=8path_eco1``, design description ``design_8path_eco1.json``,
 sign-off configuration ``tx_scoreboard_8path_eco1``). Ports, words, cycles, the outline and every target are those of
