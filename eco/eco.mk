@@ -46,9 +46,17 @@ ECO1_LIBERTY = $(filter-out %SRAM%,$(wildcard $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*
 
 .PHONY: eco1-start eco1-patch eco1-layout
 
-# The derivative's build must not take this build's hooks, which the flow exports.
+# The derivative's build must not take this build's hooks, which the flow exports. A planted fault that
+# changes only the ECO's own stages takes the start as built (ECO1_START_MAKE=0).
+ECO1_START_MAKE ?= 1
+
 eco1-start:
+ifeq ($(ECO1_START_MAKE),1)
 	$(MAKE) VARIANT=8path PNR_HOOKS= flow-final
+else
+	@test -f $(ECO1_START) -a -f $(ECO1_START_BUILD)/final.v -a -f $(ECO1_START_BUILD)/final.def \
+	  || { echo "eco1: the start database is not built"; exit 1; }
+endif
 
 $(ECO1_START) $(ECO1_START_BUILD)/final.v: | eco1-start ;
 

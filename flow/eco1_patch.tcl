@@ -18,7 +18,7 @@ foreach line [split [read $channel] "\n"] {
   switch -- [lindex $words 0] {
     cell      { lappend patch_cells [lrange $words 1 2] }
     connect   { lappend patch_pins [lrange $words 1 3] }
-    clock     { lappend patch_clocks [lrange $words 1 2] }
+    clock     { lappend patch_clocks [lrange $words 1 3] }
     move_load { lappend patch_moves [lrange $words 1 3] }
     remove    { lappend patch_removed [lindex $words 1] }
     default   { error "eco patch: unknown edit: $line" }
@@ -56,7 +56,9 @@ foreach entry $patch_cells {
   if {[$block findInst $name] ne "NULL"} {
     error "eco patch: $name is already in the design"
   }
-  dict set added $name [odb::dbInst_create $block $master $name]
+
+  # Escape the brackets of a register's name, as the design's own names have them
+  dict set added $name [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 
 # Join their pins
@@ -141,7 +143,7 @@ dict for {name inst} $added {
     }
     foreach other [$net getITerms] {
       set owner [$other getInst]
-      if {![dict exists $added [$owner getName]] && [$owner isPlaced]} {
+      if {![dict exists $added [string map {\\ ""} [$owner getName]]] && [$owner isPlaced]} {
         lappend points [pin_xy $other]
       }
     }
@@ -176,7 +178,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
         continue
       }
       foreach other [$net getITerms] {
-        set owner [[$other getInst] getName]
+        set owner [string map {\\ ""} [[$other getInst] getName]]
         if {$owner ne $name && [dict exists $added $owner]} {
           lappend points [dict get $place $owner]
         }
@@ -198,11 +200,45 @@ dict for {name inst} $added {
   $inst setPlacementStatus PLACED
 }
 
-# Hang each new register on the clock leaf of the nearest standing register of its domain
-# The standing flops keep their leaves, so the tree only gains sinks at the leaf buffers.
+# Hang each new register on the clock leaf of the nearest standing register of its clock
+# A standing flop qualifies when its clock comes from the same port or clock gate as the new register's
+# in the patched synthesis, through buffers and inverters only, so the tree only gains sinks at leaves.
+proc clock_root {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[dict exists $::clock_roots [$net getName]]} {
+    return [dict get $::clock_roots [$net getName]]
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root [string map {\\ ""} [$bterm getName]]
+  }
+  foreach iterm [$net getITerms] {
+    if {$root ne "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        lappend inputs [$other getNet]
+      }
+    }
+    if {[regexp {^ICG} [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      set root [string map {\\ ""} [$inst getName]]
+    } else {
+      set root [clock_root [lindex $inputs 0]]
+    }
+  }
+  dict set ::clock_roots [$net getName] $root
+  return $root
+}
+set clock_roots {}
+
 set standing_flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && ![dict exists $added [$inst getName]]} {
+  if {[is_scan_flop $inst] && ![dict exists $added [string map {\\ ""} [$inst getName]]]} {
     lappend standing_flops $inst
   }
 }
@@ -221,13 +257,22 @@ proc nearest_flop {inst flops} {
   return $best
 }
 foreach entry $patch_clocks {
-  lassign $entry name pin
+  lassign $entry name pin root
   set inst [dict get $added $name]
-  set neighbour [nearest_flop $inst $standing_flops]
+  set same {}
+  foreach other $standing_flops {
+    if {[clock_root [[$other findITerm CLK] getNet]] eq $root} {
+      lappend same $other
+    }
+  }
+  if {[llength $same] == 0} {
+    error "eco patch: no standing flop is clocked from $root, as $name must be"
+  }
+  set neighbour [nearest_flop $inst $same]
   set leaf [[$neighbour findITerm CLK] getNet]
   [$inst findITerm $pin] connect $leaf
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  puts "eco patch: $name clocked from [$leaf getName], beside [$neighbour getName]"
+  puts "eco patch: $name clocked from $root at [$leaf getName], beside [$neighbour getName]"
 }
 
 # Stitch each new register into the chain that passes nearest

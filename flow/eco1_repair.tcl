@@ -82,7 +82,8 @@ proc eco1_repair {} {
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[lsearch -exact -sorted $::patch_cells_sorted $name] < 0 && ![[$inst getMaster] isFiller]} {
+    set plain [string map {\\ ""} $name]
+    if {[lsearch -exact -sorted $::patch_cells_sorted $plain] < 0 && ![[$inst getMaster] isFiller]} {
       lappend standing $name
     }
   }
@@ -90,6 +91,10 @@ proc eco1_repair {} {
   repair_timing -setup -setup_margin $::setup_margin {*}$::eco_setup_options
   unset_dont_touch [get_cells $standing]
   report_stage_timing eco1_patch_repaired
+
+  # Mend slew and capacitance, then timing
+  # The patch's decode nets drive whole columns of the new read multiplexer from single gates.
+  repair_design
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_last_gasp {*}$::eco_setup_options
   repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options

@@ -804,7 +804,7 @@ while pending:
 say(f"{len(added)} cells to add ({len(new_registers)} registers), {len(dead)} routed cells no longer read")
 
 # Edit list
-# cell NAME MASTER; connect NAME PIN NET; clock NAME PIN; move_load NAME PIN NET; remove NAME. Nets that
+# cell NAME MASTER; connect NAME PIN NET; clock NAME PIN ROOT; move_load NAME PIN NET; remove NAME. Nets that
 # the routed design lacks take the prefix, and const0 and const1 stand for tie cells.
 def added_name(cell):
     if cell in new_registers:
@@ -823,6 +823,24 @@ def net_name(net):
     return f"{head}/{args.prefix}{tail.strip('_')}" if head else f"{args.prefix}{tail.strip('_')}"
 
 
+def clock_root(net):
+    # The port or clock gate that clocks a new register in the patched synthesis
+    driver = new.driver.get(net)
+    while driver is not None:
+        cell, pin = driver
+        kind = library[new.kinds[cell]]
+        if kind.clock_gate or kind.state:
+            return cell
+        inputs = kind.inputs()
+        if len(inputs) != 1:
+            return cell
+        net = new.cells[cell][inputs[0]]
+        driver = new.driver.get(net)
+    if net not in new.ports:
+        raise SystemExit(f"eco patch: clock net {net} has no source")
+    return net
+
+
 lines = []
 for cell in sorted(added):
     lines.append(f"cell {added_name(cell)} {added[cell]}")
@@ -832,7 +850,7 @@ for cell in sorted(added):
         if kind.pins.get(pin) == "output":
             lines.append(f"connect {added_name(cell)} {pin} {net_name(net)}")
         elif pin == "CLK":
-            lines.append(f"clock {added_name(cell)} {pin}")
+            lines.append(f"clock {added_name(cell)} {pin} {clock_root(net)}")
         else:
             lines.append(f"connect {added_name(cell)} {pin} {net_name(net)}")
 for (cell, pin), state in changed:

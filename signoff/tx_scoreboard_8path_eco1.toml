@@ -118,6 +118,17 @@ max = 5000
 [power]
 workload = "test=workload"
 
+# Planted faults special to the ECO
+# A new flop left off the scan chains: only the ECO's stages run again, on the start database as built,
+# and the scan shift simulation must find the flop on no chain.
+[[fault]]
+patch = "tests/faults/eco1_flop_off_chain.patch"
+build = "make -B build/tech/derived.stamp && make VARIANT=8path_eco1 ECO1_START_MAKE=0 flow-final"
+command = "make VARIANT=8path_eco1 scan-shift"
+says = "scan flops on no chain"
+needs = ["build/8path/flow/final.odb", "build/8path/flow/final.v", "build/8path/flow/final.def",
+         "build/8path_eco1/synth/tx_scoreboard.v", "build/8path_eco1/patch/edits.txt"]
+
 # Committed lists and views, written again by make
 [[rebuilt]]
 committed = "signoff/tx_scoreboard_8path_eco1_removed.toml"
