@@ -119,3 +119,49 @@ release-digests-bad:
 	@if python3 scripts/gds_digest.py --check tests/cases/release_digests_changed.txt; then \
 	  echo "release digests: the check passed a changed digest"; exit 1; fi
 	@echo "release digests: the changed digest is refused as it must be"
+
+# Bad cases of the duplicate counter
+# Each patches a copy of the ECO's patched sources, runs the named test on it, and passes only when the bench fails
+# with the expected message.
+ifeq ($(VARIANT),8path_eco1)
+ECO1_BAD_DIR = $(BUILD)/bench-bad
+ECO1_BAD_NAMES := sack model
+
+# Duplicate expected for an acknowledgment that adds one SACK bit, judged at the register port
+eco1_bad_sack_patch := tests/cases/bench_duplicate_one_new_sack_bit.patch
+eco1_bad_sack_runs := +test=duplicates
+eco1_bad_sack_expect := one new SACK bit: ACK_DUPLICATE rose by 0, expected 1
+
+# Model that counts base moves as duplicates, against the counter after the workload
+eco1_bad_model_patch := tests/cases/bench_duplicate_base_move_counted.patch
+eco1_bad_model_runs := +test=workload
+eco1_bad_model_expect := ACK_DUPLICATE read [0-9]+ after traffic, the model holds [0-9]+
+
+define eco1_bad_rule
+.PHONY: eco1-bench-bad-$(1)
+
+eco1-bench-bad-$(1): $(ECO1_SOURCE)/patched
+	@mkdir -p $(ECO1_BAD_DIR)/$(1)
+	@rm -rf $(ECO1_BAD_DIR)/$(1)/rtl $(ECO1_BAD_DIR)/$(1)/tb $(ECO1_BAD_DIR)/$(1)/bench/logs
+	@cp -rp $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_BAD_DIR)/$(1)/
+	@patch -s -p1 -F0 -d $(ECO1_BAD_DIR)/$(1) < $(eco1_bad_$(1)_patch) \
+	  || { echo "eco1-bench-bad-$(1): FAIL, $(eco1_bad_$(1)_patch) does not apply"; exit 1; }
+	@echo "eco1-bench-bad-$(1): running $(eco1_bad_$(1)_runs) on the ECO bench built with $(eco1_bad_$(1)_patch)"
+	@$(MAKE) --no-print-directory bench SIM_DIR=$(ECO1_BAD_DIR)/$(1)/bench \
+	  SIM_RTL="$(patsubst $(ECO1_SOURCE)/%,$(ECO1_BAD_DIR)/$(1)/%,$(SIM_RTL))" \
+	  SIM_BENCH="$(patsubst $(ECO1_SOURCE)/%,$(ECO1_BAD_DIR)/$(1)/%,$(SIM_BENCH))" \
+	  SIM_RUNS="$(eco1_bad_$(1)_runs)" || true
+	@line=$$$$(grep -hE -m1 'BENCH FAIL .*$(eco1_bad_$(1)_expect)' $(ECO1_BAD_DIR)/$(1)/bench/logs/*.log || true); \
+	if [ -n "$$$$line" ]; then echo "eco1-bench-bad-$(1): PASS, the bench refused the case"; echo "    $$$$line"; \
+	else echo "eco1-bench-bad-$(1): FAIL, the bench did not fail with '$(eco1_bad_$(1)_expect)'"; exit 1; fi
+endef
+
+$(foreach name,$(ECO1_BAD_NAMES),$(eval $(call eco1_bad_rule,$(name))))
+
+.PHONY: eco1-bench-bad
+
+eco1-bench-bad: $(addprefix eco1-bench-bad-,$(ECO1_BAD_NAMES))
+else
+eco1-bench-bad eco1-bench-bad-%: FORCE
+	$(MAKE) VARIANT=8path_eco1 $@
+endif
