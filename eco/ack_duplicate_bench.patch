@@ -60,7 +60,7 @@
          if (best[path] < 0) continue;
 --- a/tb/tx_scoreboard_tb.sv
 +++ b/tb/tx_scoreboard_tb.sv
-@@ -2834,6 +2834,433 @@
+@@ -2834,6 +2834,446 @@
                       updates_seen(row, since), update[33:10], planned_next[row]));
    endtask
  
@@ -184,7 +184,7 @@
 +    drain();
 +  endtask
 +
-+  // acknowledgments accepted at the edge of a new packet of their connection
++  // acknowledgments accepted at the edge of a send record of their connection
 +  task automatic case_duplicate_with_send(int row);
 +    bit [31:0] reading;
 +    bit [31:0] dropped_before;
@@ -193,7 +193,7 @@
 +    bit [127:0] repeated;
 +    int send_id;
 +    int ack_id;
-+    note($sformatf("acknowledgments at the edge of a new packet, row %0d", row));
++    note($sformatf("acknowledgments at the edge of a send record, row %0d", row));
 +    start = 24'(600000 + 1000 * row);
 +    void'(open_row(row, start, upper_path(0)));
 +    void'(send_burst(row, 9, upper_path(0)));
@@ -213,6 +213,11 @@
 +    ack_id = send_ack(row, start, start, repeated | sack_bits(start, start + 10, start + 10), -1);
 +    expect_duplicates("SACK bits repeated at the edge of a new packet", reading, 1);
 +    expect_spacing("SACK bits repeated beside a new packet", send_id, ack_id, 0);
++
++    send_id = retransmit(row, start + 6, upper_path(2), -1);
++    ack_id = send_ack(row, start, start, repeated | sack_bits(start, start + 10, start + 10), -1);
++    expect_duplicates("SACK bits repeated at the edge of a retransmission", reading, 1);
++    expect_spacing("SACK bits repeated beside a retransmission", send_id, ack_id, 0);
 +
 +    send_id = send_new(row, upper_path(1), -1);
 +    ack_id = send_ack(row, start + 13, start + 13, '0, -1);
@@ -316,9 +321,9 @@
 +  endtask
 +
 +  // a write of ACK_DUPLICATE while a duplicate is merged at every edge
-+  // The write lands at an edge between the request and reg_ack, so the duplicates accepted in between may count
-+  // or not, and the increment of the write's own edge cannot be told from the ports. The written value must hold
-+  // and every duplicate after reg_ack must add to it.
++  // The write lands at an edge between the request and reg_ack, so a duplicate accepted from six edges before the
++  // request up to reg_ack may count or not, and the increment of the write's own edge cannot be told from the ports.
++  // The written value must hold and every duplicate after reg_ack must add to it.
 +  task automatic case_duplicate_write(int row);
 +    bit [31:0] value;
 +    bit [31:0] written;
@@ -326,8 +331,8 @@
 +    bit [127:0] repeated;
 +    int first_id;
 +    int last_id;
-+    int accepted_before;
-+    int during;
++    int request_edge;
++    bit [31:0] latest;
 +    note($sformatf("ACK_DUPLICATE written during a stream of duplicates, row %0d", row));
 +    start = 24'(1200000 + 1000 * row);
 +    repeated = sack_bits(start, start + 3, start + 3);
@@ -341,18 +346,26 @@
 +    wait_accepted(first_id);
 +    wait_edges(50);
 +    written = 32'h7FFF0000;
-+    accepted_before = acks_accepted;
-+    write_register(counter_address(ACK_DUPLICATE), written);
-+    during = acks_accepted - accepted_before;
++    fork
++      write_register(counter_address(ACK_DUPLICATE), written);
++      begin
++        wait (reg_req === 1'b1);
++        request_edge = edge_number;
++      end
++    join
 +    wait_accepted(last_id);
 +    settle();
++
++    // every duplicate from six edges before the request on may land after the write
++    latest = written;
++    for (int id = first_id; id <= last_id; id++) if (accept_edge[id] >= request_edge - 6) latest++;
 +    read_register(counter_address(ACK_DUPLICATE), value);
-+    note($sformatf("ACK_DUPLICATE 0x%08h after the write of 0x%08h, %0d duplicates during the access", value,
-+                   written, during));
++    note($sformatf("ACK_DUPLICATE 0x%08h after the write of 0x%08h, expected 0x%08h to 0x%08h", value, written,
++                   model.counter[ACK_DUPLICATE], latest));
 +    if (model.counter[ACK_DUPLICATE] == written) fail("counter write: no duplicate came after reg_ack");
-+    if (value < model.counter[ACK_DUPLICATE] || value > model.counter[ACK_DUPLICATE] + during + 8)
++    if (value < model.counter[ACK_DUPLICATE] || value > latest)
 +      fail($sformatf("counter write: ACK_DUPLICATE 0x%08h, expected 0x%08h to 0x%08h", value,
-+                     model.counter[ACK_DUPLICATE], model.counter[ACK_DUPLICATE] + during + 8));
++                     model.counter[ACK_DUPLICATE], latest));
 +    model.counter[ACK_DUPLICATE] = value;
 +    void'(send_ack(row, planned_next[row], planned_next[row], '0));
 +    drain();
@@ -494,7 +507,7 @@
    // runs
  
    task automatic run_workload();
-@@ -2875,6 +3302,7 @@
+@@ -2875,6 +3315,7 @@
      if (engine.retransmissions == 0) fail("the workload had no retransmission");
      note("phase: drain");
      stop_engine();
@@ -502,7 +515,7 @@
    endtask
  
    task automatic run_same_conn();
-@@ -2910,6 +3338,7 @@
+@@ -2910,6 +3351,7 @@
      if (engine.retransmissions == retransmissions_before) fail("no retransmission in the measured window");
      note($sformatf("%0d retransmissions, %0d dropped on the network", engine.retransmissions, engine.dropped));
      stop_engine();
@@ -510,7 +523,7 @@
    endtask
  
    task automatic run_latency();
-@@ -3067,7 +3496,7 @@
+@@ -3067,7 +3509,7 @@
  
      note("phase: unmapped and unaligned addresses");
      unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h000C, 16'h0010, 16'h001C, 16'h0022, 16'h0040, 16'h00FC,
@@ -519,7 +532,7 @@
      foreach (unmapped[index]) begin
        check_register(unmapped[index]);
        write_register(unmapped[index], 32'hFFFFFFFF);
-@@ -3141,6 +3570,9 @@
+@@ -3141,6 +3583,9 @@
        check_register(counter_address(SENT));
        write_register(loss_distance_address(path_of(step)), 8);
      end
@@ -529,7 +542,7 @@
    endtask
  
    task automatic run_core_reset();
-@@ -3242,6 +3674,9 @@
+@@ -3242,6 +3687,9 @@
      void'(send_ack(3, 405, 405, sack_bits(405, 410, 420)));
      void'(send_ack(3, 421, 421, '0));
      drain();
@@ -539,7 +552,7 @@
    endtask
  
    task automatic run_reg_reset();
-@@ -3300,6 +3735,8 @@
+@@ -3300,6 +3748,8 @@
      note("phase: accesses right after a register reset");
      case_access_after_register_reset();
      case_request_held_across_register_reset();
@@ -548,7 +561,7 @@
    endtask
  
    task automatic run_both_resets();
-@@ -3423,6 +3860,15 @@
+@@ -3423,6 +3873,15 @@
      case_all_maxima_one_ack(70, 24'h0E1075);
    endtask
  
@@ -564,7 +577,7 @@
    task automatic run_sessions();
      note("phase: reopens with stalled and queued words");
      case_reopen_stalled_update(1);
-@@ -3446,7 +3892,7 @@
+@@ -3446,7 +3905,7 @@
    // level, since a run that starts without a power-on reset is requested at time zero.
    typedef enum {
      RUN_WORKLOAD, RUN_SAME_CONN, RUN_LATENCY, RUN_REORDER, RUN_WRAP_WINDOW, RUN_BACKPRESSURE, RUN_REGISTERS,
@@ -573,7 +586,7 @@
    } run_kind_t;
  
    run_kind_t run_kind;
-@@ -3468,6 +3914,7 @@
+@@ -3468,6 +3927,7 @@
        "random": run_kind = RUN_RANDOM;
        "sessions": run_kind = RUN_SESSIONS;
        "all_maxima": run_kind = RUN_ALL_MAXIMA;
@@ -581,7 +594,7 @@
        default: begin
          fail({"unknown test ", name});
          return;
-@@ -3555,6 +4002,12 @@
+@@ -3555,6 +4015,12 @@
      runs_ended = run_count;
    end
  
