@@ -60,7 +60,7 @@
          if (best[path] < 0) continue;
 --- a/tb/tx_scoreboard_tb.sv
 +++ b/tb/tx_scoreboard_tb.sv
-@@ -2834,6 +2834,446 @@
+@@ -2834,6 +2834,473 @@
                       updates_seen(row, since), update[33:10], planned_next[row]));
    endtask
  
@@ -180,6 +180,31 @@
 +    expect_duplicates(label, reading, 1);
 +    expect_spacing(label, first_id, second_id, spacing);
 +
++    void'(send_ack(row, planned_next[row], planned_next[row], '0));
++    drain();
++  endtask
++
++  // every slot of a full window acknowledged afresh alone, then every acknowledgment repeated
++  // Acknowledgment k SACKs offsets 0 to k, so its only new bit lies at offset k. At a spacing of 1 each meets the
++  // result of the one before it in the merge loop, and at larger spacings a copy in flight.
++  task automatic case_duplicate_slot_sweep(int row, int spacing);
++    bit [31:0] reading;
++    bit [23:0] start;
++    int id;
++    note($sformatf("every slot SACKed afresh and then again at spacing %0d, row %0d", spacing, row));
++    start = 24'(1500000 + 1000 * row + 37 * spacing);
++    void'(open_row(row, start, upper_path(0)));
++    void'(send_burst(row, 127, upper_path(0)));
++    settle();
++    read_register(counter_address(ACK_DUPLICATE), reading);
++    id = -1;
++    for (int offset = 0; offset < 128; offset++)
++      id = send_ack(row, start, start, sack_bits(start, start, start + offset), id, spacing);
++    expect_duplicates($sformatf("spacing %0d, one new SACK bit in each slot", spacing), reading, 0);
++    id = -1;
++    for (int offset = 0; offset < 128; offset++)
++      id = send_ack(row, start, start, sack_bits(start, start, start + offset), id, spacing);
++    expect_duplicates($sformatf("spacing %0d, each of them repeated", spacing), reading, 128);
 +    void'(send_ack(row, planned_next[row], planned_next[row], '0));
 +    drain();
 +  endtask
@@ -497,6 +522,8 @@
 +  task automatic case_duplicate_set(int first_row);
 +    case_duplicate_basics(first_row);
 +    for (int spacing = 1; spacing <= 6; spacing++) case_duplicate_in_flight(first_row + spacing, spacing);
++    case_duplicate_slot_sweep(first_row + 13, 1);
++    case_duplicate_slot_sweep(first_row + 14, 2);
 +    case_duplicate_with_send(first_row + 7);
 +    case_duplicate_with_open(first_row + 8);
 +    case_duplicate_not_merged(first_row + 9, first_row + 10);
@@ -507,7 +534,7 @@
    // runs
  
    task automatic run_workload();
-@@ -2875,6 +3315,7 @@
+@@ -2875,6 +3342,7 @@
      if (engine.retransmissions == 0) fail("the workload had no retransmission");
      note("phase: drain");
      stop_engine();
@@ -515,7 +542,7 @@
    endtask
  
    task automatic run_same_conn();
-@@ -2910,6 +3351,7 @@
+@@ -2910,6 +3378,7 @@
      if (engine.retransmissions == retransmissions_before) fail("no retransmission in the measured window");
      note($sformatf("%0d retransmissions, %0d dropped on the network", engine.retransmissions, engine.dropped));
      stop_engine();
@@ -523,7 +550,7 @@
    endtask
  
    task automatic run_latency();
-@@ -3067,7 +3509,7 @@
+@@ -3067,7 +3536,7 @@
  
      note("phase: unmapped and unaligned addresses");
      unmapped = '{16'h0001, 16'h0002, 16'h0003, 16'h000C, 16'h0010, 16'h001C, 16'h0022, 16'h0040, 16'h00FC,
@@ -532,7 +559,7 @@
      foreach (unmapped[index]) begin
        check_register(unmapped[index]);
        write_register(unmapped[index], 32'hFFFFFFFF);
-@@ -3141,6 +3583,9 @@
+@@ -3141,6 +3610,9 @@
        check_register(counter_address(SENT));
        write_register(loss_distance_address(path_of(step)), 8);
      end
@@ -542,7 +569,7 @@
    endtask
  
    task automatic run_core_reset();
-@@ -3242,6 +3687,9 @@
+@@ -3242,6 +3714,9 @@
      void'(send_ack(3, 405, 405, sack_bits(405, 410, 420)));
      void'(send_ack(3, 421, 421, '0));
      drain();
@@ -552,7 +579,7 @@
    endtask
  
    task automatic run_reg_reset();
-@@ -3300,6 +3748,8 @@
+@@ -3300,6 +3775,8 @@
      note("phase: accesses right after a register reset");
      case_access_after_register_reset();
      case_request_held_across_register_reset();
@@ -561,7 +588,7 @@
    endtask
  
    task automatic run_both_resets();
-@@ -3423,6 +3873,15 @@
+@@ -3423,6 +3900,15 @@
      case_all_maxima_one_ack(70, 24'h0E1075);
    endtask
  
@@ -577,7 +604,7 @@
    task automatic run_sessions();
      note("phase: reopens with stalled and queued words");
      case_reopen_stalled_update(1);
-@@ -3446,7 +3905,7 @@
+@@ -3446,7 +3932,7 @@
    // level, since a run that starts without a power-on reset is requested at time zero.
    typedef enum {
      RUN_WORKLOAD, RUN_SAME_CONN, RUN_LATENCY, RUN_REORDER, RUN_WRAP_WINDOW, RUN_BACKPRESSURE, RUN_REGISTERS,
@@ -586,7 +613,7 @@
    } run_kind_t;
  
    run_kind_t run_kind;
-@@ -3468,6 +3927,7 @@
+@@ -3468,6 +3954,7 @@
        "random": run_kind = RUN_RANDOM;
        "sessions": run_kind = RUN_SESSIONS;
        "all_maxima": run_kind = RUN_ALL_MAXIMA;
@@ -594,7 +621,7 @@
        default: begin
          fail({"unknown test ", name});
          return;
-@@ -3555,6 +4015,12 @@
+@@ -3555,6 +4042,12 @@
      runs_ended = run_count;
    end
  
