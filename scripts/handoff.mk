@@ -14,7 +14,7 @@ HANDOFF_MODES := func shift
 # The derivative's views stand in a folder of their own, so that no name or wildcard of one design
 # matches a file of the other.
 HANDOFF_COMMITTED := handoff$(if $(VARIANT),/$(VARIANT))
-HANDOFF_TARGET := make handoff$(if $(VARIANT),-$(VARIANT))
+HANDOFF_TARGET := make handoff$(if $(VARIANT),-$(subst _,-,$(VARIANT)))
 
 # A model's port timing may differ from the block's by this much, in ps
 HANDOFF_MODEL_ALLOWED := 2

@@ -4,7 +4,7 @@ TOP_DIR := $(BUILD)/top
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_CORNERS := SS TT FF
-TOP_TARGET := make top-timing$(if $(VARIANT),-$(VARIANT))
+TOP_TARGET := make top-timing$(if $(VARIANT),-$(subst _,-,$(VARIANT)))
 
 # A model may lie this far above the flat slack at a port (optimistic) or below it (pessimistic), in ps
 TOP_OPTIMISTIC := 2

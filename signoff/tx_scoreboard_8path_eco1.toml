@@ -129,6 +129,11 @@ says = "scan flops on no chain"
 needs = ["build/8path/flow/final.odb", "build/8path/flow/final.v", "build/8path/flow/final.def",
          "build/8path_eco1/synth/tx_scoreboard.v", "build/8path_eco1/patch/edits.txt"]
 
+# A dropped acknowledgment counted as a duplicate, caught at the register port by the registers run
+[[fault]]
+patch = "tests/faults/eco1_dropped_ack_counted.patch"
+fails = "bench:run/test=registers,also=sessions"
+
 # Committed lists and views, written again by make
 [[rebuilt]]
 committed = "signoff/tx_scoreboard_8path_eco1_removed.toml"
