@@ -72,7 +72,24 @@ $(ECO1_EDITS): $(ECO1_PATCH)/inputs.sha
 	  --removed $(ECO1_PATCH)/tx_scoreboard_8path_eco1_removed.toml
 	@mv $@.new $@
 
-eco1-patch: $(ECO1_EDITS)
+eco1-patch: $(ECO1_EDITS) $(ECO1_SYNTHESIS)
+
+# The patched synthesis: the same patch applied to the frozen synthesis, which keeps the frozen units' structure
+# for the sign-off comparison of the final netlist
+ECO1_FROZEN_SYNTH := build/8path/synth/tx_scoreboard.v
+ECO1_SYNTHESIS := $(ECO1_PATCH)/synthesis/tx_scoreboard.v
+
+$(ECO1_FROZEN_SYNTH): | eco1-start ;
+
+$(ECO1_PATCH)/synthesis/inputs.sha: FORCE | $(SYNTH_NETLIST) $(ECO1_FROZEN_SYNTH)
+	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO1_FROZEN_SYNTH))
+
+$(ECO1_SYNTHESIS): $(ECO1_PATCH)/synthesis/inputs.sha
+	@mkdir -p $(@D)/proofs
+	python3 scripts/eco_patch.py --new $(SYNTH_NETLIST) --routed $(ECO1_FROZEN_SYNTH) \
+	  --liberty $(ECO1_LIBERTY) --macro-lef $(TECH_DIR)/lef/fakeregfile_128x64.lef --changed $(ECO1_CHANGED) \
+	  --work $(@D)/proofs --edits $(@D)/edits.txt --report $(@D)/patch.rpt --netlist $@.new
+	@mv $@.new $@
 
 # The removed cells' list that the sign-off configuration includes, committed and compared as rebuilt
 .PHONY: eco1-removed

@@ -4,7 +4,7 @@ design = "design_8path_eco1.json"
 patience = 3
 
 [files]
-synth = "build/8path_eco1/synth/tx_scoreboard.v"
+synth = "build/8path_eco1/patch/synthesis/tx_scoreboard.v"
 def = "build/8path_eco1/flow/final.def"
 gds = "build/8path_eco1/flow/final.gds"
 

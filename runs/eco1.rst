@@ -1,0 +1,146 @@
+First ECO of the eight-path derivative
+======================================
+
+The counter ``ACK_DUPLICATE`` at 0x0138 was added to the derivative as an ECO on its routed layout of release 1.1
+(the plan, section First ECO of the eight-path derivative). The frozen RTL, bench and scripts are unchanged. The RTL
+and bench changes are patches in ``eco/`` that ``make VARIANT=8path_eco1`` applies to a copy, and the ECO is a pair of
+layout stages on the derivative's final database. The figures below come from commit ``29cc340`` and the runs named
+with them. The whole sign-off of the ECO and release 1.2 were not run yet.
+
+Start database
+--------------
+
+``make VARIANT=8path_eco1 flow-final`` first rebuilds the derivative with ``make VARIANT=8path flow-final`` from the
+committed files. Its DEF and GDS equal those of the release 1.1 run of ``ffb7a5b``, and so do the released block's
+(``make release-digests``, which compares the SHA-256 of each DEF and of each GDS with its time stamps cleared;
+``make release-digests-bad`` refuses a changed digest):
+
+.. code-block:: text
+
+   digest: build/flow/final.def equals the release's
+   digest: build/flow/final.gds equals the release's
+   digest: build/8path/flow/final.def equals the release's
+   digest: build/8path/flow/final.gds equals the release's
+   digest: PASS, 4 files equal the releases'
+
+The patch
+---------
+
+Synthesis maps the patched sources with 335 ps of setup uncertainty on ``core_clk`` (60,302 cells), so that the new
+logic meets the routed clock tree without being rebuilt. ``scripts/eco_patch.py`` compares that netlist with the
+netlist of the routed layout, register by register. Of 15,878 endpoints, 5,878 have the same structure, 9,123 outside
+``u_bank`` and ``u_merge`` the same signature on 1,024 random patterns, and 810 of 843 inside those two units were
+proved equal by the solver. The other 33 (``xrdata[31:0]`` and ``xerr``) changed, and 34 registers are new. Their
+cones were copied with 950 cut points found by structure and 143 by proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - cells copied from the patched synthesis
+     - 616: 461 in ``u_bank``, 121 in ``u_merge``, 34 scan flops
+   * - cells of the routed layout left unread and removed
+     - 326, all in ``u_bank`` but one buffer (the old read multiplexer and decode)
+   * - nets routed again by the patch round
+     - 2,072
+   * - largest legalization move of a new cell
+     - 19.6 um, with every standing cell locked
+
+The new registers hang on ``core_clk`` trunk leaves 59, 61, 63 and 64, beside the standing flop of the same clock root
+nearest to each, and join the chain that passes nearest. Chains 2, 3 and 5 grew to 938, 922 and 915 flops, so the
+longest shift is 938 edges (914 before) and chains 3 and 5 changed their inversion. The scan description in
+``handoff/8path_eco1`` has the new lengths and senses, and the shift simulation passes on every chain.
+
+.. image:: layout_8path_eco1_cells.png
+   :width: 800
+   :alt: the ECO's cells on the derivative's placement
+
+The repair round then put a buffer beside three inputs whose first cell stood far from the pin (``send_data[10]`` at
+98.6 um, ``send_data[13]`` at 96.6 um and ``scan_en`` at 29.1 um), rebuilt only the patch's cells with every standing
+cell held (77 buffers), mended 10 slew misses with 10 buffers and added one hold buffer, and routed 176 nets again.
+
+Timing in the place-and-route tool
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS ``func``
+     - hold FF ``func``
+   * - derivative, release 1.1
+     - +142.7 ps
+     - +8.4 ps
+   * - patch placed and routed
+     - +9.0 ps
+     - +3.2 ps
+   * - after the first repair
+     - +130.8 ps
+     - +3.2 ps
+   * - final
+     - +130.7 ps
+     - +8.4 ps
+
+The last repair left the 130 ps margin unmet by 0.3 ps, as it found the remaining paths not worth their area. The
+setup that the ECO took is on the counters' carry paths (``u_bank/count[2][0]`` to ``count[2][31]``): the copied read
+multiplexer stands at the mean of all counters' pins, so every counter bit drives a longer wire than before (6.9 fF and
+134.8 ps from clock to output at ``count[2][0]``), which is 12 ps on that path.
+
+Sign-off of the ECO's layout
+----------------------------
+
+Two runs with ``--only`` judged the layout. Run A (``build/signoff_eco1_a``) read the first complete layout, in which
+the new flops' names lacked the escaped brackets of the design's other registers. Run B (``build/signoff_eco1_b``)
+read the layout of ``29cc340``.
+
+.. code-block:: text
+
+   run A  PASS  placement, structure, grid, macros, crossings, slack (36 of 36), corners, routing, rtl, constrained, clocks, sdc
+   run A  FAIL  frozen  placement: 326 changes: rebuffer778 (removed), u_bank._2589_ (removed) ... and 321 more
+   run A  FAIL  electrical  slew/func/SS: 295 pins over; worst u_bank/eco1_4280/A1 0.4324 ns (at most 0.32)
+   run A  FAIL  parasitics  SS: 81 of 74421 loaded nets have no or partial parasitics
+   run A  ERROR equiv  registers: 12 of 13824 registers' next states are undecided: u_scan.backlog[10] ...
+   run A  note: rtl: not a full proof: 20 of 43342 compare points rest on 20000 random cycles (u_scan.backlog ...)
+   run B  PASS  rebuilt, placement, frozen (5 of 5)
+
+The removed cells are now listed in the frozen table from the patch's own list, which ``[[rebuilt]]`` holds to the
+patch. The slew misses came from the patch's decode nets, each driving a column of the new read multiplexer, and the
+repair round now runs slew repair. The 81 nets without full parasitics were exactly those that reach a new flop: the
+flops had been made under names without the escaped brackets that the design's registers carry, and the parasitics
+of those pins did not reach the timer. The names are now escaped. Run B had not finished the timing and electrical
+checks when this record was written.
+
+The ``equiv`` check compares the final netlist with the patched synthesis, whose unchanged units synthesis mapped
+afresh, and it leaves the 20-bit backlog count of the scanner undecided, as ``rtl`` does against the RTL. In the
+derivative's own sign-off the synthesis and the layout shared their structure, and the same check passed. This is
+open: a patched synthesis that keeps the frozen units' netlists would give ``equiv`` the same structure.
+
+What failed on the way
+----------------------
+
+- Matching by structure alone found 5,414 changed endpoints against the frozen synthesis, since synthesis maps every
+  unit afresh. Signatures and proofs took that to the 67 above.
+- Cut points taken through the frozen synthesis's names met cells that the layout's repair had rebuilt under the same
+  name: three endpoints (``xrdata[1]``, ``xrdata[2]`` and the new decision flop) came out wrong. The project's own
+  comparison caught them, and the patch now proves cut points against the routed netlist itself.
+- The first sweep of unread cells counted each removed load twice and removed a live buffer, and a later one removed
+  a cell whose output was a cut point. The project's equivalence check refused both netlists (an undriven net).
+- Synthesis at the mode's own uncertainty gave the new counter a 31-gate carry chain, which missed setup by 254 ps on
+  the layout and which repair could not rebuild. Synthesis with 300 ps more uncertainty met it.
+- Hold repair padded 1,447 ends that met the margin narrowly; it now pads only the ends that miss it.
+- The derivative's start build took the ECO's hook file from the environment and ran again from the floorplan. The
+  start build now clears it, and its layout came out unchanged.
+- The project's own equivalence run on the final netlist ended undecided, since its hints come from the patched
+  synthesis and describe registers that the routed netlist does not have.
+
+Budget reference of the output budgets
+--------------------------------------
+
+The place-and-route tool and sign-off time the ``core_clk`` outputs' budget hold about 20 ps apart at FF. The cause is
+not the register each picks: sign-off and ``sta`` count the hold from the reference register's early clock arrival
+with no reconvergence credit, and the place-and-route tool from its late arrival less the credit that the reference
+shares with the launching register. At ``rtx_data[8]`` at FF the place-and-route tool took ``u_merge/a4_tags[341]``
+(226.5 ps late, 10.6 ps credit, +42.75 ps), ``sta`` took ``u_scan/g_stored[1].tag1[39]`` (195.3 ps early, +63.43 ps)
+and sign-off ``u_track/a5_tags[196]`` (+62.20 ps). Forcing each tool onto each of these registers moves its slack by
+under 1 ps. The ECO's hold repair therefore reads these outputs 20 ps more strictly than sign-off, and it was left so.
