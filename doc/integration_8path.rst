@@ -408,13 +408,46 @@ budgets, and the neighbours' obligations are the same. The backlog rule of the p
 too, but one acknowledgment can now declare losses on eight paths, a vector of 8, which joins the scanner without
 stalling ``ack_ready`` only at an empty backlog.
 
+After the first ECO
+-------------------
+
+The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138 (the plan, section First ECO of the eight-path
+derivative, and the Interface of the transmit scoreboard). Take its views from ``handoff/8path_eco1`` in place of
+``handoff/8path``. Ports, words, cycles, budgets, the outline, the pins, the supply pins and the strap pitch are those
+of the derivative, and its LEF abstract differs from release 1.1's only in the obstructions over the cells that the ECO
+added. What changed in the layout, from the ECO's final layout of commit ``29cc340`` (run record First ECO of the
+eight-path derivative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - after the ECO
+   * - cells
+     - 616 added from the patch (34 of them scan flops), 3 input buffers and 88 repair buffers, 326 removed; no standing
+       cell moved
+   * - inputs
+     - ``send_data[10]``, ``send_data[13]`` and ``scan_en`` each have a buffer beside the pin, where their first cell
+       stood 97 to 29 um inside
+   * - clock
+     - the 34 new flops hang on four leaves of the ``core_clk`` trunk; no clock buffer was added or moved
+   * - scan
+     - chains 2, 3 and 5 hold 938, 922 and 915 flops, so a shift needs up to 938 cycles of ``core_clk``; chains 3 and
+       5 changed their inversion (see ``tx_scoreboard_scan.txt``)
+
+In the routed trial top the ECO's views give these hold margins at FF, against the derivative's: ``rtx_data`` +3.6 ps
+(+3.7), ``wupd_data`` +5.6 ps (+5.9) and ``send_ready`` +8.1 ps (+8.1). The advice above stands: drive the clock pin from
+a buffer beside it and repair hold at your retransmit, window-update and ``send_ready`` capture registers. The model
+now lies within 0.5 ps of flat timing at every port, ``send_data`` included, where the derivative's was up to 4.6 ps
+optimistic.
+
 Open items
 ----------
 
 * The trial top in layout has no clock tree of its own and was not repaired for hold, its neighbours' rails join no
   grid, and its DRC is the router's own (run records Trial top in layout on the abstract and Timing in a trial top).
-* The model is up to 4.6 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past the 2 ps that the
-  trial top's comparison allows.
+* The model of release 1.1 is up to 4.6 ps optimistic on the hold of ``send_data[10]`` and ``send_data[13]``, past
+  the 2 ps that the trial top's comparison allows. The first ECO's model is not.
 * The hold margins at FF of the retransmit (+3.7 ps), window-update (+5.9 ps) and ``send_ready`` (+8.1 ps) outputs
   are thin in the routed trial top.
 * The GDS holds empty macro cells, and DRC and LVS of the block ran with the macros as black boxes.

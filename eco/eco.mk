@@ -111,6 +111,13 @@ $(FLOW_BUILD)/eco1_repair.odb: $(FLOW_STAMPS)/eco1_repair.sha
 
 eco1-layout: $(FLOW_BUILD)/eco1_repair.odb
 
+# The floorplan is the derivative's, whose report the layout figures read
+$(FLOW_REPORTS)/floorplan.rpt: $(ECO1_START)
+	@mkdir -p $(@D)
+	cp $(ECO1_START_BUILD)/reports/floorplan.rpt $@
+
+$(FLOW_STAMPS)/figures.sha: | $(FLOW_REPORTS)/floorplan.rpt
+
 # Picture of where the ECO's cells went, committed under runs/
 .PHONY: eco1-picture
 
@@ -180,6 +187,9 @@ $(foreach name,$(ECO1_BAD_NAMES),$(eval $(call eco1_bad_rule,$(name))))
 
 eco1-bench-bad: $(addprefix eco1-bench-bad-,$(ECO1_BAD_NAMES))
 else
-eco1-bench-bad eco1-bench-bad-%: FORCE
+eco1-bench-bad: FORCE
+	$(MAKE) VARIANT=8path_eco1 $@
+
+eco1-bench-bad-%: FORCE
 	$(MAKE) VARIANT=8path_eco1 $@
 endif

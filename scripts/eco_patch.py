@@ -887,6 +887,13 @@ def write_netlist(path):
     for cell, master in added.items():
         kinds[added_name(cell)] = master
         cells[added_name(cell)] = {pin: net_name(net) for pin, net in new.cells[cell].items()}
+        if cell in new_registers:
+            root = clock_root(new.cells[cell]["CLK"])
+            if root in routed.ports:
+                cells[added_name(cell)]["CLK"] = root
+            else:
+                outputs = library[routed.kinds[root]].outputs()
+                cells[added_name(cell)]["CLK"] = routed.cells[root][outputs[0]]
     for (cell, pin), state in changed:
         if state == "changed":
             cells[cell][pin] = net_name(new.cells[cell][pin])

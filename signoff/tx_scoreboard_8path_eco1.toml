@@ -138,3 +138,19 @@ fails = "bench:run/test=registers,also=sessions"
 [[rebuilt]]
 committed = "signoff/tx_scoreboard_8path_eco1_removed.toml"
 built = "build/8path_eco1/patch/tx_scoreboard_8path_eco1_removed.toml"
+
+[[rebuilt]]
+committed = "handoff/8path_eco1/tx_scoreboard.lef"
+built = "build/8path_eco1/handoff/tx_scoreboard.lef"
+
+[[rebuilt]]
+committed = "handoff/8path_eco1/tx_scoreboard_*.lib"
+built = "build/8path_eco1/handoff/tx_scoreboard_*.lib"
+
+[[rebuilt]]
+committed = "handoff/8path_eco1/tx_scoreboard_*.sdc"
+built = "build/8path_eco1/handoff/tx_scoreboard_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/8path_eco1/tx_scoreboard_scan.txt"
+built = "build/8path_eco1/handoff/tx_scoreboard_scan.txt"
