@@ -72,12 +72,12 @@ $(ECO1_EDITS): $(ECO1_PATCH)/inputs.sha
 	  --removed $(ECO1_PATCH)/tx_scoreboard_8path_eco1_removed.toml
 	@mv $@.new $@
 
-eco1-patch: $(ECO1_EDITS) $(ECO1_SYNTHESIS)
-
 # The patched synthesis: the same patch applied to the frozen synthesis, which keeps the frozen units' structure
 # for the sign-off comparison of the final netlist
 ECO1_FROZEN_SYNTH := build/8path/synth/tx_scoreboard.v
 ECO1_SYNTHESIS := $(ECO1_PATCH)/synthesis/tx_scoreboard.v
+
+eco1-patch: $(ECO1_EDITS) $(ECO1_SYNTHESIS)
 
 $(ECO1_FROZEN_SYNTH): | eco1-start ;
 
@@ -117,6 +117,9 @@ $(FLOW_REPORTS)/floorplan.rpt: $(ECO1_START)
 	cp $(ECO1_START_BUILD)/reports/floorplan.rpt $@
 
 $(FLOW_STAMPS)/figures.sha: | $(FLOW_REPORTS)/floorplan.rpt
+
+# Sign-off of the ECO reads the patched synthesis, and its own checks draw the ECO's cells
+own-checks: $(ECO1_SYNTHESIS) eco1-picture
 
 # Picture of where the ECO's cells went, committed under runs/
 .PHONY: eco1-picture
