@@ -65,14 +65,16 @@ include eco/eco.mk
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
 # runs through global placement with its gates, the placed netlist is proved equal to the RTL, and the early
 # sign-off judges the placed DEF. The released block and the eight-path derivative run side by side, each on
-# half of the cores, once the shared technology is derived. The function checks of the derivative's first ECO,
-# on its patched sources, follow the released block's.
+# half of the cores, once the shared technology is derived. The bench and coverage of the derivative's first ECO,
+# on its patched sources, follow the released block's; its mutants run in its whole sign-off.
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-design test-function test-early
 
+TEST_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 test-function: $(TECH_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 test-early: $(FLOW_BUILD)/3_global_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_global_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
@@ -89,7 +91,8 @@ test: $(TECH_STAMP)
 	@start=$$(date +%s); \
 	{ code=0; $(MAKE) SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/released.log 2>&1 || code=$$?; \
 	  echo $$code > $(TEST_LOGS)/released.status; echo "test: released block done after $$(( $$(date +%s) - start )) s"; \
-	  code=0; $(MAKE) VARIANT=8path_eco1 SIGNOFF_CORES=7 test-function > $(TEST_LOGS)/eco1.log 2>&1 || code=$$?; \
+	  code=0; $(MAKE) VARIANT=8path_eco1 SIGNOFF_CORES=7 TEST_FUNCTION_CHECKS=lock,design,bench,coverage test-function \
+	    > $(TEST_LOGS)/eco1.log 2>&1 || code=$$?; \
 	  echo $$code > $(TEST_LOGS)/eco1.status; \
 	  echo "test: first ECO of the derivative done after $$(( $$(date +%s) - start )) s"; } & first=$$!; \
 	$(MAKE) VARIANT=8path SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/derivative.log 2>&1 & derivative=$$!; \

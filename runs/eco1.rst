@@ -90,9 +90,11 @@ multiplexer stands at the mean of all counters' pins, so every counter bit drive
 Sign-off of the ECO's layout
 ----------------------------
 
-Two runs with ``--only`` judged the layout. Run A (``build/signoff_eco1_a``) read the first complete layout, in which
-the new flops' names lacked the escaped brackets of the design's other registers. Run B (``build/signoff_eco1_b``)
-read the layout of ``29cc340``.
+Four runs with ``--only`` judged the layout before the whole sign-off. Run A (``build/signoff_eco1_a``) read the first
+complete layout, in which the new flops' names lacked the escaped brackets of the design's other registers, and
+compared it with the full synthesis of the patched sources. Run B read the layout of ``29cc340``. Runs C and D
+compared the final netlist with the patched synthesis as ``scripts/eco_patch.py`` now writes it: the same patch
+applied to the frozen synthesis, which keeps the frozen units' netlists.
 
 .. code-block:: text
 
@@ -101,20 +103,54 @@ read the layout of ``29cc340``.
    run A  FAIL  electrical  slew/func/SS: 295 pins over; worst u_bank/eco1_4280/A1 0.4324 ns (at most 0.32)
    run A  FAIL  parasitics  SS: 81 of 74421 loaded nets have no or partial parasitics
    run A  ERROR equiv  registers: 12 of 13824 registers' next states are undecided: u_scan.backlog[10] ...
-   run A  note: rtl: not a full proof: 20 of 43342 compare points rest on 20000 random cycles (u_scan.backlog ...)
-   run B  PASS  rebuilt, placement, frozen (5 of 5)
+   run B  PASS  rebuilt, placement, frozen (5 of 5), electrical (13 of 13), parasitics (3 of 3), slack (36 of 36), routing
+   run C  FAIL  equiv  clocks: 34 of 13824 registers' clocks and edges differ from the synthesised netlist: u_bank.count[14][0] ...
+   run D  PASS  equiv  6 of 6 items passed, 87 s
 
-The removed cells are now listed in the frozen table from the patch's own list, which ``[[rebuilt]]`` holds to the
-patch. The slew misses came from the patch's decode nets, each driving a column of the new read multiplexer, and the
-repair round now runs slew repair. The 81 nets without full parasitics were exactly those that reach a new flop: the
-flops had been made under names without the escaped brackets that the design's registers carry, and the parasitics
-of those pins did not reach the timer. The names are now escaped. Run B had not finished the timing and electrical
-checks when this record was written.
+The removed cells are listed in the frozen table from the patch's own list, which ``[[rebuilt]]`` holds to the patch.
+The slew misses came from the patch's decode nets, each driving a column of the new read multiplexer, and the repair
+round now runs slew repair. The 81 nets without full parasitics were exactly those that reach a new flop: the flops
+had been made under names without the escaped brackets that the design's registers carry, so the parasitics of their
+pins did not reach the timer. In run A the full synthesis of the patched sources, whose unchanged units synthesis had
+mapped afresh, left the scanner's 20-bit backlog count undecided in ``equiv``, as ``rtl`` leaves it against the RTL.
+The patched synthesis in the frozen structure took that proof to 87 s and no open point, once its new flops took
+``core_clk`` as their clock (run C had left them on a net of their own). Against the full synthesis of the patched
+sources, the project's own comparison finds this netlist equal at all 15,878 endpoints: 10,202 by structure, 723
+inside ``u_bank`` and ``u_merge`` by proof, and 4,953 outside them by signature.
 
-The ``equiv`` check compares the final netlist with the patched synthesis, whose unchanged units synthesis mapped
-afresh, and it leaves the 20-bit backlog count of the scanner undecided, as ``rtl`` does against the RTL. In the
-derivative's own sign-off the synthesis and the layout shared their structure, and the same check passed. This is
-open: a patched synthesis that keeps the frozen units' netlists would give ``equiv`` the same structure.
+Hand-off views and the trial top
+--------------------------------
+
+``make handoff-8path-eco1`` wrote the views under ``handoff/8path_eco1`` and passed its checks. The abstract equals
+release 1.1's in its outline (224.64 x 112.32 um), all 437 pins with their shapes (VDD with 173 strap ends, VSS with
+175) and its obstructions, and differs only in its title line. Each timing model lies within 0.34 ps of the block at
+every port group at FF. The scan description has the three longer chains and passed against the shift simulation.
+
+On these views ``make top-timing-8path-eco1`` and ``make top-timing-routed-8path-eco1`` pass, where the derivative's
+views failed on the model's 2 ps bound at ``send_data[10]`` and ``send_data[13]``. The model now lies within -0.19 to
++0.46 ps of flat timing at every port group of the routed top at FF. Hold at FF in the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - release 1.1
+     - first ECO
+   * - ``rtx_data``, ``rtx_valid``
+     - +3.7 ps
+     - +3.58 ps
+   * - ``wupd_data``, ``wupd_valid``
+     - +5.9 ps
+     - +5.58 ps
+   * - ``send_ready``
+     - +8.1 ps
+     - +8.11 ps
+   * - send inputs
+     - +75 ps
+     - +75.34 ps
+   * - inside the block, ``core_clk``
+     - +9.68 ps
+     - +9.44 ps
 
 What failed on the way
 ----------------------
@@ -131,8 +167,8 @@ What failed on the way
 - Hold repair padded 1,447 ends that met the margin narrowly; it now pads only the ends that miss it.
 - The derivative's start build took the ECO's hook file from the environment and ran again from the floorplan. The
   start build now clears it, and its layout came out unchanged.
-- The project's own equivalence run on the final netlist ended undecided, since its hints come from the patched
-  synthesis and describe registers that the routed netlist does not have.
+- The project's own equivalence run on the final netlist ended undecided, since its hints come from the full
+  synthesis of the patched sources and describe registers that the routed netlist does not have.
 
 Budget reference of the output budgets
 --------------------------------------
