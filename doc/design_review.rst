@@ -275,8 +275,8 @@ The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138, counter 14 of 
 derivative's routed layout of release 1.1. The change was worked through against the plan's Acknowledgments, Loss,
 Pipeline, Resets and First ECO of the eight-path derivative sections and the interface description's register table
 and Where requests meet, with the RTL patch, the derivative's routed layout and the ECO's first layout (``make
-VARIANT=8path_eco1 eco1-layout``). The fixes below are not yet in the plan. The ECO's bench patch is still empty, so no
-bench case covers the counter.
+VARIANT=8path_eco1 eco1-layout``). The bench patch with the counter's directed cases came later, and the fixes
+below are in the plan, the interface and the ECO's scripts as each row says.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +293,11 @@ bench case covers the counter.
        ``placement`` in its ``[frozen]`` table, which sign-off reads as no start cell moved or removed, so the
        ``frozen`` check fails on each of these cells and the ECO cannot pass sign-off as planned.
      - serious
-     - The ``[frozen]`` table names the cells that the patch removes as exceptions, with the reason, and the ECO's
-       targets gain ``cells_removed`` at most 400 from the same estimate.
-     - sign-off ``frozen`` of ``tx_scoreboard_8path_eco1``, which on the first layout reports ``fail placement: 326
-       changes: rebuffer778 (removed)``, every change a removal
+     - The ``[frozen]`` table names the cells that the patch removes as exceptions, with the reason, from a list that
+       the patch writes and ``[[rebuilt]]`` holds to it. No ``cells_removed`` target was added, since the ECO's targets
+       were set before its first layout run.
+     - sign-off ``frozen`` of ``tx_scoreboard_8path_eco1``, which failed on the first layout with ``fail placement: 326
+       changes: rebuffer778 (removed)`` and passed 5 of 5 items once the list was in
    * - F2
      - Each new flop joins the scan chain that passes nearest. In the first layout chain 2 gains 24 of the 34, chain 3
        gains 9 and chain 5 one, so the ``core_clk`` chains run from 913 to 938 flops where the floorplan and scan
@@ -304,10 +305,13 @@ bench case covers the counter.
        give, and chains 3 and 5 change whether they return their input complemented (923 inversions become 932, and
        962 become 963). The plan says that no port or cycle changes.
      - minor
-     - The new flops are spread so that every ``core_clk`` chain ends with 915 or 916 flops, handing flops across
-       the band boundaries where needed, and the floorplan and scan check is run on the ECO's final DEF. The ECO's
-       integration notes give its chain table.
-     - No test yet. The lengths above come from the scan description script run on the first layout's netlist.
+     - None in the layout: the ECO stitches each new flop into the chain that passes nearest, which rebalancing would
+       replace by longer scan wires across the die. The plan and the integration notes of the derivative give the new
+       lengths and senses (938, 922 and 915 flops in chains 2, 3 and 5 of the final layout), and the committed scan
+       description has them. The floorplan and scan check's spread of one holds for the derivative's own placement and
+       is not applied to the ECO.
+     - the scan shift simulation and the scan description check of ``make handoff-8path-eco1``, which pass on all 16
+       chains of the final netlist
    * - F3
      - The plan introduces the counter as one of acknowledgments that change nothing in their connection's state. With
        ``LOSS_DISTANCE_0`` at 8, path 0's maximum at PSN 115 and PSN 110 on path 0 not acknowledged, the distance is
@@ -315,20 +319,19 @@ bench case covers the counter.
        were, so it is counted in ``ACK_DUPLICATE``, yet it declares 110 lost, sets its lost bit, sends a descriptor
        and counts in ``LOST``.
      - minor
-     - The plan states the rule itself where it introduces the counter (no base move and no acknowledged bit set),
-       and Duplicate acknowledgments says that a counted acknowledgment may still declare losses after a loss
-       distance has changed.
-     - No test yet.
+     - The plan states the rule itself where it introduces the counter (no base move and no packet acknowledged
+       afresh), and that such an acknowledgment can still raise a path maximum or declare a loss after a smaller loss
+       distance is written.
+     - No bench case yet.
    * - F4
      - A read of ``ACK_DUPLICATE`` meets an acknowledgment that is being counted. One accepted two edges before
        ``reg_req`` rises is counted at its sixth edge, which can fall before or after the edge at which the read
        takes its value. The interface description gives the window for a write to the counter, but for a read of it
        (or of any counter) it gives neither the outcome nor that the order is free.
      - minor
-     - Where requests meet gives the read's window. The read returns the counter as it stood at one edge of
-       ``core_clk`` between ``reg_req`` rising and ``reg_ack`` rising, so it includes every acknowledgment accepted
-       six or more edges before ``reg_req`` rises and none accepted after ``reg_ack`` rises.
-     - No test yet.
+     - Where requests meet gives the read's window: the value read counts every acknowledgment accepted six or more
+       edges before ``reg_req`` rises and none accepted after ``reg_ack`` rises.
+     - No bench case yet; the bench's write case bounds the count by the same six-edge rule.
 
 The cases below hold.
 

@@ -725,7 +725,8 @@ nearest. New cells are placed at the mean of the pins they join and legalized wi
 only the nets whose pins changed are routed again. A first repair may rebuild the new cells while every standing
 cell is held, and the last one adds buffers and resizes cells only. The same ECO puts a buffer beside every data
 input whose first cell stands more than 10 um from its pin (``send_data[10]``, ``send_data[13]`` and ``scan_en``, at
-97 to 29 um).
+97 to 29 um). Three scan chains grow, to 938, 922 and 915 flops in the final layout, so a shift takes up to 938
+cycles of ``core_clk`` (914 before), and two of them change their inversion.
 
 Before its first layout run the patch gave 623 cells (34 of them flops) and 327 cells of the routed layout to remove,
 with 1,093 cut points. The repair was estimated at up to 400 buffers and resized cells, and each new cell and each
