@@ -87,6 +87,29 @@ setup that the ECO took is on the counters' carry paths (``u_bank/count[2][0]`` 
 multiplexer stands at the mean of all counters' pins, so every counter bit drives a longer wire than before (6.9 fF and
 134.8 ps from clock to output at ``count[2][0]``), which is 12 ps on that path.
 
+Worst paths of the new logic
+----------------------------
+
+The 67 new and changed registers, timed in the place-and-route tool on the final layout's own extraction, meet setup
+at SS by at least 248.6 ps and hold at FF by at least 41.1 ps:
+
+.. code-block:: text
+
+   setup, SS                                                 required  arrival   slack
+   u_merge/a4_none_newly_acked$_DFF_P_/D                       1498.5   1249.9   248.6
+   u_bank/count[14][31]$_SDFF_PP0_/D                           1561.9   1312.7   249.2
+   u_bank/count[14][30]$_SDFF_PP0_/D                           1560.8   1305.6   255.3
+   u_bank/xrdata[14]$_DFFE_PP_/D                               1497.6   1240.3   257.2
+
+   hold, FF
+   u_bank/count[14][31]$_SDFF_PP0_/D                            227.7    268.8    41.1
+   u_bank/pulse_seen[13]$_SDFF_PP0_/D                           219.9    264.8    45.0
+   u_bank/count[14][8]$_SDFF_PP0_/D                             224.3    269.6    45.3
+
+The worst setup path runs from ``u_align/a3_sack[96]`` through two of the repair's delay buffers on that net and eight
+cells of the copied reduction to the decision flop. The worst hold path runs from the register port's write data
+through one inverter and the counter's write multiplexer.
+
 Sign-off of the ECO's layout
 ----------------------------
 
