@@ -4,8 +4,10 @@ First ECO of the eight-path derivative
 The counter ``ACK_DUPLICATE`` at 0x0138 was added to the derivative as an ECO on its routed layout of release 1.1
 (the plan, section First ECO of the eight-path derivative). The frozen RTL, bench and scripts are unchanged. The RTL
 and bench changes are patches in ``eco/`` that ``make VARIANT=8path_eco1`` applies to a copy, and the ECO is a pair of
-layout stages on the derivative's final database. The figures below come from commit ``29cc340`` and the runs named
-with them. The whole sign-off of the ECO and release 1.2 were not run yet.
+layout stages on the derivative's final database. The whole sign-off of commit ``5f9d3b7``
+(``make signoff-8path-eco1 SIGNOFF_FLAGS=--record``, 4,984 s, peak 22.6 GB for its process tree) passed 30 checks and
+failed only ``faults``, on an entry of its own configuration (below), and recorded the ECO's figures in
+``runs/signoff.csv``. The earlier figures come from the commits and runs named with them. Release 1.2 was not run yet.
 
 Start database
 --------------
@@ -86,6 +88,62 @@ The last repair left the 130 ps margin unmet by 0.3 ps, as it found the remainin
 setup that the ECO took is on the counters' carry paths (``u_bank/count[2][0]`` to ``count[2][31]``): the copied read
 multiplexer stands at the mean of all counters' pins, so every counter bit drives a longer wire than before (6.9 fF and
 134.8 ps from clock to output at ``count[2][0]``), which is 12 ps on that path.
+
+Before and after
+----------------
+
+Sign-off figures of the derivative's release 1.1 run of ``ffb7a5b`` and of the ECO's whole run of ``5f9d3b7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative, release 1.1
+     - first ECO
+   * - cells added, resized, moved, removed
+     - -
+     - 707, 0, 0, 326 (targets: at most 1,200 added, none moved)
+   * - nets routed again
+     - -
+     - 2,578 (target at most 5,000)
+   * - setup ``func`` SS, TT, FF
+     - +153.5, +309.8, +381.3 ps
+     - +142.0, +309.4, +380.5 ps
+   * - setup ``shift`` SS, TT, FF
+     - +962.8, +1063.9, +1117.9 ps
+     - +953.0, +1057.7, +1113.7 ps
+   * - hold, both modes, SS, TT, FF
+     - +32.4, +19.7, +8.6 ps
+     - +32.1, +19.7, +8.3 ps
+   * - static IR drop at SS, VDD and VSS
+     - 1.32% (8.31 mV), 1.03% (6.48 mV)
+     - 1.32% (8.31 mV), 1.03% (6.49 mV)
+   * - power on the workload, SS
+     - 62.85 mW
+     - 62.79 mW
+   * - ``core_clk`` insertion, skew, port registers' spread
+     - 346.1, 39.8, 20.6 ps
+     - 346.4, 39.9, 20.3 ps
+   * - clock slew at TT
+     - within 60 ps
+     - 55.1 ps at ``u_bank/count[14][28]``, limit 60 ps
+   * - DRC
+     - 0 router violations, 0 markers outside the stock rules on 56 windows
+     - 0 violations, 0 markers outside the stock rules on 56 of 276 windows (60,672 stock markers not judged)
+   * - LVS, equivalence with the synthesis and with the RTL
+     - pass
+     - pass, ``equiv`` in full, ``rtl`` with 20 backlog bits on random cycles as before
+   * - bench, coverage, mutants
+     - 16 of 16, 100% lines and 99.3% branches, 30 of 30 and 20 of 20
+     - 16 of 16, 100% lines and 99.3% branches, 30 of 30 and 20 of 20
+   * - utilization at the end
+     - 57.18%
+     - 57.38%
+
+The ECO took 11.5 ps of setup at SS in ``func``, on the counters' carry paths that its read multiplexer loads, and 0.3
+ps of hold at FF on the same scan path inside the aligner as before (``u_align/a2_acked[126]`` to ``a2_acked[111]``),
+after the tree gained 34 sinks at four leaves. The leaf that takes 23 of the new flops reaches 55.1 ps of clock slew at
+TT, 4.9 ps inside the limit.
 
 Worst paths of the new logic
 ----------------------------

@@ -237,3 +237,14 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 171.5 and 173.8 in the margins, 28.5% and 26.3% of the rows
      - Trial top in layout on the abstract
+   * - first ECO of the derivative, ``ACK_DUPLICATE`` on the routed layout of release 1.1
+     - ``5f9d3b7``
+     - patch, incremental route, repair, GDS, hand-off views and the whole sign-off: 30 checks passed, ``faults``
+       failed on one entry of the configuration
+     - +142.0 (SS, ``func``)
+     - 0
+     - +8.3 at FF, +32.1 at SS
+     - not judged (incremental routing of 2,578 nets)
+     - 0
+     - 10,597.6, 57.4% utilization at the end; 707 cells added, 326 removed, none moved
+     - First ECO of the eight-path derivative

@@ -41,3 +41,24 @@ tx_scoreboard_8path,setup_slack_ns,0.153511
 tx_scoreboard_8path,synth_cells,57800
 tx_scoreboard_8path,timed_endpoints,58452
 tx_scoreboard_8path,wire_length_um,567585
+tx_scoreboard_8path_eco1,bench_ack_per_cycle,1
+tx_scoreboard_8path_eco1,bench_ack_to_rtx_cycles,8
+tx_scoreboard_8path_eco1,bench_cycles,5106
+tx_scoreboard_8path_eco1,bench_same_conn_ack_per_cycle,1
+tx_scoreboard_8path_eco1,bench_same_conn_send_per_cycle,1
+tx_scoreboard_8path_eco1,bench_send_per_cycle,1
+tx_scoreboard_8path_eco1,bench_workload_end_ns,4686.9
+tx_scoreboard_8path_eco1,bench_workload_start_ns,936.9
+tx_scoreboard_8path_eco1,cell_area_um2,10597.6
+tx_scoreboard_8path_eco1,core_area_um2,24508.4
+tx_scoreboard_8path_eco1,die_area_um2,25231.6
+tx_scoreboard_8path_eco1,excepted_endpoints,348
+tx_scoreboard_8path_eco1,exceptions,12
+tx_scoreboard_8path_eco1,hold_slack_ns,0.008309
+tx_scoreboard_8path_eco1,max_delays_ns,1.25
+tx_scoreboard_8path_eco1,period_ns,1.25
+tx_scoreboard_8path_eco1,power_mw,62.7922
+tx_scoreboard_8path_eco1,setup_slack_ns,0.142008
+tx_scoreboard_8path_eco1,synth_cells,58100
+tx_scoreboard_8path_eco1,timed_endpoints,58588
+tx_scoreboard_8path_eco1,wire_length_um,581415

@@ -127,7 +127,8 @@ build = "make -B build/tech/derived.stamp && make VARIANT=8path_eco1 ECO1_START_
 command = "make VARIANT=8path_eco1 scan-shift"
 says = "scan flops on no chain"
 needs = ["build/8path/flow/final.odb", "build/8path/flow/final.v", "build/8path/flow/final.def",
-         "build/8path_eco1/synth/tx_scoreboard.v", "build/8path_eco1/patch/edits.txt"]
+         "build/8path_eco1/synth/tx_scoreboard.v", "build/8path_eco1/patch/edits.txt",
+         "build/8path_eco1/flow/final.v"]
 
 # A dropped acknowledgment counted as a duplicate, caught at the register port by the registers run
 [[fault]]
