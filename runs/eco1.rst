@@ -7,7 +7,8 @@ and bench changes are patches in ``eco/`` that ``make VARIANT=8path_eco1`` appli
 layout stages on the derivative's final database. The whole sign-off of commit ``5f9d3b7``
 (``make signoff-8path-eco1 SIGNOFF_FLAGS=--record``, 4,984 s, peak 22.6 GB for its process tree) passed 30 checks and
 failed only ``faults``, on an entry of its own configuration (below), and recorded the ECO's figures in
-``runs/signoff.csv``. The earlier figures come from the commits and runs named with them. Release 1.2 was not run yet.
+``runs/signoff.csv``. With that entry mended, ``signoff run --only faults`` of ``97348d9`` passed both planted faults in
+718 s. The earlier figures come from the commits and runs named with them. Release 1.2 was not run yet.
 
 Start database
 --------------
@@ -198,6 +199,18 @@ The patched synthesis in the frozen structure took that proof to 87 s and no ope
 ``core_clk`` as their clock (run C had left them on a net of their own). Against the full synthesis of the patched
 sources, the project's own comparison finds this netlist equal at all 15,878 endpoints: 10,202 by structure, 723
 inside ``u_bank`` and ``u_merge`` by proof, and 4,953 outside them by signature.
+
+Planted faults
+--------------
+
+Two faults special to the ECO stand in its configuration. A duplicate decision that takes dropped acknowledgments too
+(``tests/faults/eco1_dropped_ack_counted.patch``, on the patched copy) fails the bench's ``registers`` run, where the
+case of an acknowledgment for another slice, on a closed connection and out of range reads the counter at the
+register port. A new flop left off every chain (``tests/faults/eco1_flop_off_chain.patch``, on the ECO's stage script)
+runs the ECO's stages again on the start as built, and the scan shift simulation then reports ``FAIL: 1 scan flops on
+no chain``. In the whole run the second entry could not run on the clean copy, which lacked the final netlist that its
+command reads (``missing input build/8path_eco1/flow/4_place.v``, as the scan target falls back to the placed netlist),
+so the entry now names that netlist among the files the copy needs.
 
 Hand-off views and the trial top
 --------------------------------
