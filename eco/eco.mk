@@ -30,7 +30,7 @@ ifeq ($(VARIANT),8path_eco1)
 SYNTH_EXTRA_SDC := constraints/eco1/synthesis.sdc
 $(SYNTH_DIR)/inputs.sha: $(ECO1_SOURCE)/patched
 test-function: $(ECO1_SOURCE)/patched
-$(SIM_DIR)/defines $(SIM_DIR)/poppy.f: $(ECO1_SOURCE)/patched
+$(filter $(ECO1_SOURCE)/%,$(SIM_RTL) $(SIM_BENCH)): $(ECO1_SOURCE)/patched ;
 endif
 
 # ECO stages on the derivative's routed layout
