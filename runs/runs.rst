@@ -248,3 +248,14 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 10,597.6, 57.4% utilization at the end; 707 cells added, 326 removed, none moved
      - First ECO of the eight-path derivative
+   * - release 1.2, derivative after its first ECO, fresh clone
+     - ``3408a8d``
+     - rebuild of the derivative, the ECO to GDS, hand-off views and the whole sign-off with the release bars:
+       SIGNOFF PASS
+     - +142.0 (SS, ``func``)
+     - 0
+     - +8.3 at FF, +32.1 at SS
+     - not judged (incremental routing of 2,578 nets)
+     - 0
+     - 10,597.6, 57.4% utilization at the end
+     - Release 1.2
