@@ -8,7 +8,7 @@ layout stages on the derivative's final database. The whole sign-off of commit `
 (``make signoff-8path-eco1 SIGNOFF_FLAGS=--record``, 4,984 s, peak 22.6 GB for its process tree) passed 30 checks and
 failed only ``faults``, on an entry of its own configuration (below), and recorded the ECO's figures in
 ``runs/signoff.csv``. With that entry mended, ``signoff run --only faults`` of ``97348d9`` passed both planted faults in
-718 s, and the release run of ``3408a8d`` (run record Release 1.2) gave SIGNOFF PASS with the release bars. The earlier figures come from the commits and runs named with them. Release 1.2 was not run yet.
+718 s, and the release run of ``3408a8d`` (run record Release 1.2) gave SIGNOFF PASS with the release bars. The earlier figures come from the commits and runs named with them.
 
 Start database
 --------------
