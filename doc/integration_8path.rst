@@ -424,7 +424,7 @@ eight-path derivative):
      - after the ECO
    * - cells
      - 616 added from the patch (34 of them scan flops), 3 input buffers and 88 repair buffers, 326 removed; no standing
-       cell moved
+       cell moved; 2,578 nets routed again
    * - inputs
      - ``send_data[10]``, ``send_data[13]`` and ``scan_en`` each have a buffer beside the pin, where their first cell
        stood 97 to 29 um inside
@@ -435,7 +435,8 @@ eight-path derivative):
        5 changed their inversion (see ``tx_scoreboard_scan.txt``)
 
 In the routed trial top the ECO's views give these hold margins at FF, against the derivative's: ``rtx_data`` +3.6 ps
-(+3.7), ``wupd_data`` +5.6 ps (+5.9) and ``send_ready`` +8.1 ps (+8.1). The advice above stands: drive the clock pin from
+(+3.7), ``wupd_data`` +5.6 ps (+5.9) and ``send_ready`` +8.1 ps (+8.1). In sign-off the block's own worst hold at FF is +8.3 ps (+8.6), on the same
+scan path inside the aligner, and its worst setup at SS in ``func`` is +142.0 ps (+153.5). The advice above stands: drive the clock pin from
 a buffer beside it and repair hold at your retransmit, window-update and ``send_ready`` capture registers. The model
 now lies within 0.5 ps of flat timing at every port, ``send_data`` included, where the derivative's was up to 4.6 ps
 optimistic.
