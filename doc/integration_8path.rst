@@ -414,8 +414,9 @@ After the first ECO
 The first ECO adds the event counter ``ACK_DUPLICATE`` at 0x0138 (the plan, section First ECO of the eight-path
 derivative, and the Interface of the transmit scoreboard). Take its views from ``handoff/8path_eco1`` in place of
 ``handoff/8path``. Ports, words, cycles, budgets, the outline, the pins, the supply pins and the strap pitch are those
-of the derivative, and its LEF abstract equals release 1.1's in outline, signal pins, supply pins and obstructions. What changed in the layout, from the ECO's final layout of commit ``29cc340`` (run record First ECO of the
-eight-path derivative):
+of the derivative, and its LEF abstract equals release 1.1's in outline, signal pins, supply pins and obstructions.
+What changed in the layout, from release 1.2 (commit ``3408a8d``, run records First ECO of the eight-path derivative
+and Release 1.2):
 
 .. list-table::
    :header-rows: 1
