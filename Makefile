@@ -10,7 +10,8 @@ SDC_FUNC := constraints/func/tx_scoreboard.sdc
 # Design to build
 # The released block has four paths per connection. VARIANT=8path builds the eight-path derivative from
 # the same RTL, with its own design description, sign-off configuration, pin order and build folder.
-# VARIANT=8path_eco1 is the derivative's first ECO, made on its routed layout from a patched copy of the RTL.
+# VARIANT=eco1, 8path_eco1 and 8path_eco2 are ECOs on routed layouts, made from patched copies of the RTL
+# (eco/variants.mk).
 VARIANT ?=
 ifeq ($(VARIANT),)
 BUILD := build
@@ -21,10 +22,7 @@ else
 BUILD := build/$(VARIANT)
 DESIGN_JSON := design_$(VARIANT).json
 SIGNOFF_NAME := tx_scoreboard_$(VARIANT)
-PIN_ORDER := flow/pin_order_$(firstword $(subst _, ,$(VARIANT))).cfg
-endif
-ifeq ($(VARIANT),8path_eco1)
-FINAL_INPUT := $(BUILD)/flow/eco1_repair.odb
+PIN_ORDER := flow/pin_order$(patsubst %,_%,$(filter 8path,$(subst _, ,$(VARIANT)))).cfg
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
@@ -48,6 +46,7 @@ design_defines = $(shell echo 'package require json; set d [json::json2dict [rea
   if {[dict exists $$d defines]} { dict for {k v} [dict get $$d defines] { puts -nonewline "$$k=$$v " } }' | tclsh)
 RTL_DEFINES = $(call design_defines,$(DESIGN_JSON))
 
+include eco/variants.mk
 include tech/tech.mk
 include tools/tools.mk
 include tools/sim.mk
@@ -124,9 +123,15 @@ signoff: own-checks
 %-8path: FORCE
 	$(MAKE) VARIANT=8path $*
 
-# The derivative's first ECO, as make signoff-8path-eco1
+# ECOs, as make signoff-eco1, signoff-8path-eco1 or signoff-8path-eco2
+%-eco1: FORCE
+	$(MAKE) VARIANT=eco1 $*
+
 %-8path-eco1: FORCE
 	$(MAKE) VARIANT=8path_eco1 $*
+
+%-8path-eco2: FORCE
+	$(MAKE) VARIANT=8path_eco2 $*
 
 # Hand-off views for integration, from the layout in HANDOFF_LAYOUT (build/flow unless given)
 .PHONY: handoff

@@ -2,15 +2,7 @@
 
 # The derivative's own settings hold for its routed layout
 source [file join [file dirname [info script]] settings_8path.tcl]
+source [file join [file dirname [info script]] settings_function_eco.tcl]
 
 # Names of added cells and nets
 set eco_prefix eco1_
-
-# Input ports
-# A data input's first cell further than this from its pin gets a buffer beside the pin.
-set eco_port_distance 10
-set eco_port_buffer BUFx2_ASAP7_75t_R
-
-# Options of the ECO's timing repair that only the tool's own hook file gives
-set eco_setup_options {}
-set eco_hold_options {}

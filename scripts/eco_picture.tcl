@@ -41,7 +41,7 @@ if {[dict size $standing] == 0} {
 
 # Name the patch's cells from the edit list
 set patch {}
-set channel [open $::env(ECO1_EDITS)]
+set channel [open $::env(PATCH_EDITS)]
 foreach line [split [read $channel] "\n"] {
   if {[lindex $line 0] eq "cell"} {
     dict set patch [lindex $line 1] [lindex $line 2]
@@ -50,7 +50,14 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 # Sort the added cells: the patch by unit, its registers, the input buffers and the repair's cells
-set groups {flops {} u_bank {} u_merge {} other {} ports {} repair {}}
+set units $::env(PATCH_UNITS)
+set groups {flops {}}
+foreach unit $units {
+  dict set groups $unit {}
+}
+dict set groups other {}
+dict set groups ports {}
+dict set groups repair {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   set master [$inst getMaster]
@@ -60,14 +67,15 @@ foreach inst [$block getInsts] {
   if {[dict exists $patch $name]} {
     if {[regexp {^(DFF|SDF)} [dict get $patch $name]]} {
       set group flops
-    } elseif {[string match u_bank/* $name]} {
-      set group u_bank
-    } elseif {[string match u_merge/* $name]} {
-      set group u_merge
     } else {
       set group other
+      foreach unit $units {
+        if {[string match $unit/* $name]} {
+          set group $unit
+        }
+      }
     }
-  } elseif {[string match eco1_port* $name]} {
+  } elseif {[string match $::env(PORT_PREFIX)* $name]} {
     set group ports
   } else {
     set group repair
@@ -76,14 +84,15 @@ foreach inst [$block getInsts] {
 }
 
 # Highlight each group in its own colour over the standing cells
-set legend {
-  flops   1 #ffff00 "new scan flops"
-  u_bank  7 #0000ff "patch in u_bank"
-  u_merge 4 #ff0000 "patch in u_merge"
-  other   8 #ffa500 "patch elsewhere"
-  ports   0 #00ff00 "input buffers at the pins"
-  repair  3 #ff00ff "repair buffers and ties"
+# The units take the highlight groups left free by the others, in turn.
+set legend {flops 1 #ffff00 "new scan flops"}
+foreach unit $units number {7 4 2 5 6} colour {#0000ff #ff0000 #00ffff #808080 #ffffff} {
+  if {$unit ne ""} {
+    lappend legend $unit $number $colour "patch in $unit"
+  }
 }
+lappend legend other 8 #ffa500 "patch elsewhere" ports 0 #00ff00 "input buffers at the pins" \
+  repair 3 #ff00ff "repair buffers and ties"
 set y [expr {$die_height - 3}]
 foreach {group number colour text} $legend {
   set names [dict get $groups $group]

@@ -122,8 +122,8 @@ workload = "test=workload"
 # A new flop left off the scan chains: only the ECO's stages run again, on the start database as built,
 # and the scan shift simulation must find the flop on no chain.
 [[fault]]
-patch = "tests/faults/eco1_flop_off_chain.patch"
-build = "make -B build/tech/derived.stamp && make VARIANT=8path_eco1 ECO1_START_MAKE=0 flow-final"
+patch = "tests/faults/8path_eco1_flop_off_chain.patch"
+build = "make -B build/tech/derived.stamp && make VARIANT=8path_eco1 ECO_START_MAKE=0 flow-final"
 command = "make VARIANT=8path_eco1 scan-shift"
 says = "scan flops on no chain"
 needs = ["build/8path/flow/final.odb", "build/8path/flow/final.v", "build/8path/flow/final.def",
@@ -132,7 +132,7 @@ needs = ["build/8path/flow/final.odb", "build/8path/flow/final.v", "build/8path/
 
 # A dropped acknowledgment counted as a duplicate, caught at the register port by the registers run
 [[fault]]
-patch = "tests/faults/eco1_dropped_ack_counted.patch"
+patch = "tests/faults/8path_eco1_dropped_ack_counted.patch"
 fails = "bench:run/test=registers,also=sessions"
 
 # Committed lists and views, written again by make

@@ -1,4 +1,4 @@
-# First ECO: the functional patch on the routed derivative
+# Functional ECO: the patch on the routed layout
 
 set clock_tree_built 1
 source $::env(FLOW_DIR)/settings.tcl
@@ -8,9 +8,10 @@ source $::env(FLOW_DIR)/eco_round.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
 # Apply the patch and route what it touched
-eco_round [list source $::env(FLOW_DIR)/eco1_patch.tcl] $build/reports/eco1_patch_drc.rpt
-check_antennas -report_file $build/reports/eco1_patch_antenna.rpt
+set stage $::env(ECO_STAGE)
+eco_round [list source $::env(FLOW_DIR)/function_eco_edits.tcl] $build/reports/${stage}_patch_drc.rpt
+check_antennas -report_file $build/reports/${stage}_patch_antenna.rpt
 check_placement
 check_rows_filled
 check_supplies
-save_stage eco1_patch
+save_stage ${stage}_patch

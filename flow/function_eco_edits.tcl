@@ -9,7 +9,7 @@ set patch_pins {}
 set patch_clocks {}
 set patch_moves {}
 set patch_removed {}
-set channel [open $::env(ECO1_EDITS)]
+set channel [open $::env(PATCH_EDITS)]
 foreach line [split [read $channel] "\n"] {
   if {$line eq ""} {
     continue

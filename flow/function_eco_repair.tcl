@@ -1,4 +1,4 @@
-# First ECO: the input ports' first cells and timing repair
+# Functional ECO: the input ports' first cells and timing repair
 
 set clock_tree_built 1
 source $::env(FLOW_DIR)/settings.tcl
@@ -9,12 +9,13 @@ source $::env(FLOW_DIR)/eco_round.tcl
 # Time the patched layout on its extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/eco1_patch.spef
+set stage $::env(ECO_STAGE)
+write_spef $build/reports/${stage}_patch.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/eco1_patch.spef
+  read_spef -corner $corner $build/reports/${stage}_patch.spef
 }
 read_constraints
-report_stage_timing eco1_patch
+report_stage_timing ${stage}_patch
 
 # Put a buffer beside each data input whose first cell stands far from its pin
 # Setup repair had moved the first cell of two send_data bits about 100 um into the core, and a
@@ -54,7 +55,7 @@ proc buffer_far_inputs {limit} {
     set inside_x [expr {min(max($x, [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
     set inside_y [expr {min(max($y, [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
     insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell $::eco_port_buffer \
-      -location [list $inside_x $inside_y] -buffer_name eco1_port -net_name eco1_port
+      -location [list $inside_x $inside_y] -buffer_name ${::eco_prefix}port -net_name ${::eco_prefix}port
     puts [format "eco: %s had its first cell %.1f um from the pin, now a buffer beside it" $port \
       [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
     incr buffered
@@ -64,7 +65,7 @@ proc buffer_far_inputs {limit} {
 
 # Name the patch's own cells
 set patch_cells {}
-set channel [open $::env(ECO1_EDITS)]
+set channel [open $::env(PATCH_EDITS)]
 foreach line [split [read $channel] "\n"] {
   if {[lindex $line 0] eq "cell"} {
     lappend patch_cells [lindex $line 1]
@@ -77,7 +78,7 @@ close $channel
 # new counter, so the first repair may rebuild the patch's cells while every standing cell is held.
 # The last repair swaps no pins, clones no gates and removes no buffers, so every standing cell keeps
 # its place and function.
-proc eco1_repair {} {
+proc patch_repair {} {
   buffer_far_inputs $::eco_port_distance
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,7 +91,7 @@ proc eco1_repair {} {
   set_dont_touch [get_cells $standing]
   repair_timing -setup -setup_margin $::setup_margin {*}$::eco_setup_options
   unset_dont_touch [get_cells $standing]
-  report_stage_timing eco1_patch_repaired
+  report_stage_timing ${::stage}_patch_repaired
 
   # Mend slew and capacitance, then timing
   # The patch's decode nets drive whole columns of the new read multiplexer from single gates.
@@ -100,9 +101,9 @@ proc eco1_repair {} {
   repair_timing -hold -hold_margin $::hold_margin {*}$::eco_hold_options
 }
 set patch_cells_sorted [lsort $patch_cells]
-eco_round eco1_repair $build/reports/eco1_repair_drc.rpt
-check_antennas -report_file $build/reports/eco1_repair_antenna.rpt
+eco_round patch_repair $build/reports/${stage}_repair_drc.rpt
+check_antennas -report_file $build/reports/${stage}_repair_antenna.rpt
 check_placement
 check_rows_filled
 check_supplies
-save_stage eco1_repair
+save_stage ${stage}_repair

@@ -1,0 +1,6 @@
+# First ECO of the released block
+
+source [file join [file dirname [info script]] settings_function_eco.tcl]
+
+# Names of added cells and nets
+set eco_prefix eco1_
