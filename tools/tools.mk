@@ -12,10 +12,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/tx_scoreboard.v
 SYNTH_THREADS ?= 4
 SYNTH_EXTRA_SDC ?=
 
-# The tool's own options of the derivative's first ECO
-ifeq ($(VARIANT),8path_eco1)
-PNR_HOOKS := tools/eco1_hooks.tcl
+# The tool's own options of the functional ECOs, for their own stages and for a start that is one
+ECO_HOOKS := tools/eco_hooks.tcl
+ifneq ($(ECO_STAGE),)
+PNR_HOOKS := $(ECO_HOOKS)
 endif
+
 RTL_FILES = $(call design_files,$(DESIGN_JSON))
 SDC_FILES = $(wildcard constraints/func/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_VIEWS = $(wildcard $(TECH_DIR)/lef/*.lef $(TECH_DIR)/setRC.tcl $(TECH_DIR)/lib/NLDM/*_SS_* \

@@ -1,4 +1,4 @@
-# Place-and-route tool's own options for the derivative's first ECO
+# Place-and-route tool's own options for the functional ECOs
 
 # Keep every standing cell in place in setup repair, and pad in hold repair only the ends that miss
 # the margin, not those that the tool finds narrow for coupling
