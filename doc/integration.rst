@@ -168,6 +168,8 @@ The transmit scheduler must:
 * start every session with an open record and send new packets of a connection with consecutive PSNs,
 * discard a descriptor below a base that it has been given, and any word whose session number is not the connection's
   current one,
+* not retransmit a PSN below a base that it has been given, nor a PSN s once it has sent s + 128, because the slot of
+  s then holds the newer packet,
 * not open one connection eight times while a word of it is on offer and not taken,
 * recover a lost retransmission with its own timer, since the block declares a packet lost at most once a session.
 

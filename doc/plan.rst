@@ -78,7 +78,8 @@ A send record is checked in this order. The first rule that applies decides it.
 The window limit is a soft limit. A packet above it is still recorded, because the scheduler has already sent it. Only
 a packet that finds no free slot closes the connection. The block takes the PSN of a new packet to be N and does not
 check it. It cannot check the PSN of a retransmission either, so the scheduler must not retransmit a PSN below a base
-that it has been given (see Outputs).
+that it has been given (see Outputs), nor a PSN s once it has sent s + 128, because the slot of s then holds the newer
+packet.
 
 Acknowledgments
 ---------------
@@ -781,12 +782,13 @@ Integration
 -----------
 
 The transmit scheduler must send new packets of a connection with consecutive PSNs, start each session with an open
-record, discard stale descriptors and words of earlier sessions as in Outputs, and recover a lost retransmission with its
-own timer. The receive pipeline must give each acknowledgment a cumulative PSN no more than 128 below the base it
-last caused, or the acknowledgment is dropped. Once the open record of a new session has been sent, it must pass no
-acknowledgment of the connection's earlier sessions, since the acknowledgment word carries no session number. An old
-acknowledgment whose cumulative PSN falls in the new window would move the new session's base over packets that never
-arrived.
+record, discard stale descriptors and words of earlier sessions as in Outputs, and recover a lost retransmission with
+its own timer. It must not retransmit a PSN below a base that it has been given, nor a PSN s once it has sent s + 128,
+because the slot of s then holds the newer packet. The receive pipeline must give each acknowledgment a cumulative PSN
+no more than 128 below the base it last caused, or the acknowledgment is dropped. Once the open record of a new session
+has been sent, it must pass no acknowledgment of the connection's earlier sessions, since the acknowledgment word
+carries no session number. An old acknowledgment whose cumulative PSN falls in the new window would move the new
+session's base over packets that never arrived.
 
 Model checking
 --------------
