@@ -219,7 +219,8 @@ Retransmit descriptor
      - meaning
    * - 9:0
      - connection
-     - NIC-wide connection number, with this slice in bits 9:7
+     - NIC-wide connection number, with ``SLICE`` as it stands when the block produces the word in bits 9:7, which
+       after a write of ``SLICE`` can differ from the slice that the acknowledgment matched
    * - 33:10
      - PSN
      - the packet declared lost
@@ -241,7 +242,8 @@ Window update
      - meaning
    * - 9:0
      - connection
-     - NIC-wide connection number
+     - NIC-wide connection number, with ``SLICE`` as it stands when the block produces the word in bits 9:7, which
+       after a write of ``SLICE`` can differ from the slice that the acknowledgment matched
    * - 33:10
      - base PSN
      - the new base, so every PSN below it is acknowledged
@@ -253,7 +255,8 @@ Window update
      - no packet is in flight after this base
    * - 38
      - lost
-     - some packet in the window is declared lost and not yet acknowledged
+     - some packet in the window has its lost bit set, by a loss or by a retransmission's mark, and is not yet
+       acknowledged
    * - 39
      - limit
      - the packets in flight are as many as ``WINDOW_LIMIT`` or more
