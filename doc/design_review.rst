@@ -330,7 +330,8 @@ below are in the plan, the interface and the ECO's scripts as each row says.
        (or of any counter) it gives neither the outcome nor that the order is free.
      - minor
      - Where requests meet gives the read's window: the value read counts every acknowledgment accepted six or more
-       edges before ``reg_req`` rises and none accepted after ``reg_ack`` rises.
+       edges before ``reg_req`` rises and none accepted after ``reg_ack`` rises. It gives every other counter the
+       same read and write windows with eight edges in place of six.
      - No bench case yet; the bench's write case bounds the count by the same six-edge rule.
 
 The cases below hold.

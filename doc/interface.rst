@@ -430,6 +430,9 @@ Where requests meet
    * - a register read of ``ACK_DUPLICATE`` while acknowledgments are counted
      - The value read counts every acknowledgment accepted six or more edges before ``reg_req`` rises and none accepted
        after ``reg_ack`` rises. One accepted in between may or may not be in it.
+   * - a register read or write of a counter while its events are counted
+     - Each counter counts its event by the eighth edge of ``core_clk`` after the transfer that causes it. The read and
+       write windows of ``ACK_DUPLICATE`` hold for every counter, with eight edges in place of six.
    * - a register write and a record or acknowledgment that reads the register
      - Every record and acknowledgment accepted after ``reg_ack`` rises for the write uses the new value. One accepted
        earlier may use either value.
