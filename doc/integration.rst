@@ -84,8 +84,9 @@ Clocks and resets
 
 ``core_clk`` (800 MHz) and ``reg_clk`` (100 MHz) are asynchronous to each other, and both must run while a reset is
 asserted. Each reset is asynchronous at its pin and must stay low for its minimum length (the plan, section Resets):
-four cycles of ``core_clk`` for ``core_rst_n`` and four cycles of ``reg_clk`` for ``reg_rst_n``. Software must lower
-``reg_req`` after a register reset before it starts an access again.
+four cycles of ``core_clk`` for ``core_rst_n`` and four cycles of ``reg_clk`` for ``reg_rst_n``. If ``reg_req`` was
+high during a register reset, software must lower it before it starts an access again. An access may start in the
+first ``reg_clk`` cycle after ``reg_rst_n`` rises if ``reg_req`` was low during the reset.
 
 The clock tree's mean insertion at the port registers of ``core_clk`` is 297 ps at SS and 179 ps at FF, and every port
 register lies within 10.8 ps of that mean. The port budgets count from the mean, and ``-reference_pin`` in the

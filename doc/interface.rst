@@ -268,7 +268,8 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
-``reg_wdata`` stable, and hold them until ``reg_ack`` is high. The block then holds ``reg_rdata`` and ``reg_err`` stable
+``reg_wdata`` stable, and hold them until ``reg_ack`` is high. Outside a core reset, ``reg_ack`` rises no later than
+the sixth ``reg_clk`` edge after ``reg_req`` rises. The block then holds ``reg_rdata`` and ``reg_err`` stable
 while ``reg_ack`` is high. You lower ``reg_req``, the block lowers ``reg_ack``, and only then may you start the next
 access. A write returns 0 on ``reg_rdata``. Between accesses ``reg_rdata`` and ``reg_err`` keep the last response,
 and a register reset clears both to 0. ``reg_err`` is 1 for an address that is not in the table below, or whose
@@ -287,7 +288,8 @@ bits 1:0 are not 0. Such a read returns 0, and such a write changes nothing. Bit
      - ``CTRL``
      - 0
      - 1
-     - ``ENABLE``. While 0, ``send_ready`` and ``ack_ready`` are low and the outputs still drain.
+     - ``ENABLE``. While 0, ``send_ready`` and ``ack_ready`` are low and the outputs still drain. No record or
+       acknowledgment is accepted after ``reg_ack`` rises for a write of 0.
    * - 0x0004
      - ``SLICE``
      - 2:0
@@ -445,7 +447,8 @@ Where requests meet
    * - ``reg_rst_n`` asserted during an access
      - The access ends without a response. A write is either applied whole or not at all. You must lower ``reg_req``
        after the reset and start the access again, since the port takes a request only after it has seen
-       ``reg_req`` low.
+       ``reg_req`` low. An access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises if ``reg_req``
+       was low during the reset.
    * - ``core_rst_n`` or ``reg_rst_n`` while acknowledgments are counted in ``ACK_DUPLICATE``
      - A core reset clears the counter, and no acknowledgment accepted before the reset is counted after it. A register
        reset alone leaves the counter counting, with its value unchanged.
