@@ -223,9 +223,9 @@ A reset may be shorter in a test only to show what the specification does not pr
 
 ``send_ready`` and ``ack_ready`` fall no later than the third ``core_clk`` edge after ``core_rst_n`` falls. A transfer
 accepted before that is lost with the rest of the state. They rise again, with ``ENABLE`` at its reset value of 1, at
-the third edge after ``core_rst_n`` rises. A core reset alone leaves the register port working, and an access that
-arrives during it waits until it ends. A register reset alone leaves the core running, with its registers and counters
-unchanged.
+the third edge after ``core_rst_n`` rises, so the first transfer can take place at the fourth. A core reset alone leaves
+the register port working, and an access that arrives during it waits until it ends. A register reset alone leaves the
+core running, with its registers and counters unchanged.
 
 Pipeline
 --------
