@@ -40,8 +40,9 @@ ECO_PATCH := $(BUILD)/patch
 ECO_EDITS := $(ECO_PATCH)/edits.txt
 ECO_REMOVED := $(ECO_PATCH)/$(SIGNOFF_NAME)_removed.toml
 ECO_LIBERTY = $(filter-out %SRAM%,$(wildcard $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*))
+ECO_PATCH_JOBS ?= 7
 ECO_PATCH_OPTIONS = --liberty $(ECO_LIBERTY) --macro-lef $(TECH_DIR)/lef/fakeregfile_128x64.lef \
-  --prefix $(ECO_STAGE)_ --changed $(ECO_CHANGED)
+  --prefix $(ECO_STAGE)_ --changed $(ECO_CHANGED) --jobs $(ECO_PATCH_JOBS)
 
 .PHONY: eco-start eco-patch eco-layout
 
@@ -168,6 +169,11 @@ eco_bad_model_patch := tests/cases/bench_duplicate_base_move_counted.patch
 eco_bad_model_runs := +test=workload
 eco_bad_model_expect := ACK_DUPLICATE read [0-9]+ after traffic, the model holds [0-9]+
 
+# Output units without the discard at the open's edge, against the session cases
+eco_bad_open_patch := tests/cases/bench_open_discard_removed.patch
+eco_bad_open_runs := +test=registers,also=sessions
+eco_bad_open_expect := open at the load edge: descriptor conn [0-9]+ psn [0-9]+ path [0-9]+ session [0-9]+ not discarded
+
 ifeq ($(VARIANT),8path_eco1)
 ECO_BAD_NAMES := sack model
 endif
@@ -200,4 +206,6 @@ $(foreach name,$(ECO_BAD_NAMES),$(eval $(call eco_bad_rule,$(name))))
 .PHONY: eco-bench-bad
 
 eco-bench-bad: $(addprefix eco-bench-bad-,$(ECO_BAD_NAMES))
+
+own-checks: eco-bench-bad
 endif

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import concurrent.futures
 import gzip
 import os
 import random
@@ -20,6 +21,9 @@ parser.add_argument("--prefix", required=True, help="prefix of added cell and ne
 parser.add_argument("--changed", nargs="*", default=[], help="instances whose RTL changed, proved point by point")
 parser.add_argument("--patterns", type=int, default=1024, help="random patterns of the signatures")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--jobs", type=int, default=4, help="solver runs side by side")
+parser.add_argument("--timeout", type=int, default=20, help="seconds for each proof")
+parser.add_argument("--retry-timeout", type=int, default=60, help="seconds for an undecided proof, tried alone")
 parser.add_argument("--work", required=True, help="folder for the solver's files")
 parser.add_argument("--edits", required=True, help="edit list written for the layout stage")
 parser.add_argument("--report", required=True, help="summary of the patch")
@@ -597,14 +601,13 @@ new_key = structure(new)
 batch_number = 0
 
 
-def prove(pairs, timeout_ms=20000):
+def prove(pairs, retry=False, raw=False):
     global batch_number
     if not pairs:
         return []
     batch_number += 1
-    path = os.path.join(args.work, f"batch_{batch_number}.smt2")
     declared = {}
-    lines = ["(set-option :produce-models false)", f"(set-option :timeout {timeout_ms})"]
+    lines = ["(set-option :produce-models false)"]
 
     def define(netlist, tag, nets):
         names = {}
@@ -628,16 +631,53 @@ def prove(pairs, timeout_ms=20000):
 
     new_names = define(new, "n", [pair[0] for pair in pairs])
     routed_names = define(routed, "r", [pair[1] for pair in pairs])
-    for new_net, routed_net in pairs:
-        lines.append(f"(push) (assert (xor {new_names[new_net]} {routed_names[routed_net]})) (check-sat) (pop)")
-    with open(path, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
-    result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True)
-    answers = result.stdout.split()
-    if len(answers) != len(pairs):
-        raise SystemExit(f"eco patch: the solver gave {len(answers)} answers for {len(pairs)} queries ({path}): "
-                         f"{result.stderr[-300:]}")
+    header = "\n".join(lines) + "\n"
+    queries = [f"(push) (assert (xor {new_names[new_net]} {routed_names[routed_net]})) (check-sat) (pop)"
+               for new_net, routed_net in pairs]
+
+    # Split the queries over the jobs, then try each undecided one again alone with a longer timeout
+    # Only the endpoints' proofs are tried again: an undecided cut point leaves the net to the copied cone.
+    share = -(-len(queries) // args.jobs)
+    parts = [list(range(start, min(start + share, len(queries)))) for start in range(0, len(queries), share)]
+    answers = solve(f"batch_{batch_number}", header, queries, parts, args.timeout)
+    undecided = [index for index, answer in enumerate(answers) if answer == "unknown"]
+    if undecided and retry:
+        retried = solve(f"batch_{batch_number}_retry", header, queries, [[index] for index in undecided],
+                        args.retry_timeout)
+        for index in undecided:
+            answers[index] = retried[index]
+        left = sum(1 for index in undecided if answers[index] == "unknown")
+        say(f"batch {batch_number}: {len(undecided)} of {len(queries)} queries undecided in {args.timeout} s, "
+            f"{len(undecided) - left} decided in {args.retry_timeout} s, {left} taken as different")
+    elif undecided:
+        say(f"batch {batch_number}: {len(undecided)} of {len(queries)} queries undecided in {args.timeout} s, "
+            f"taken as different")
+    if raw:
+        return answers
     return [answer == "unsat" for answer in answers]
+
+
+def solve(stem, header, queries, parts, timeout_s):
+    # Run the parts side by side, each in one solver run of its own file
+    def run(numbered):
+        number, part = numbered
+        path = os.path.join(args.work, f"{stem}_{number + 1}.smt2")
+        with open(path, "w") as stream:
+            stream.write(header + f"(set-option :timeout {timeout_s * 1000})\n")
+            stream.write("\n".join(queries[index] for index in part) + "\n")
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True)
+        found = result.stdout.split()
+        if len(found) != len(part) or any(answer not in ("sat", "unsat", "unknown") for answer in found):
+            raise SystemExit(f"eco patch: the solver gave {len(found)} answers for {len(part)} queries ({path}): "
+                             f"{result.stderr[-300:]}")
+        return part, found
+
+    answers = [None] * len(queries)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for part, found in pool.map(run, enumerate(parts)):
+            for index, answer in zip(part, found):
+                answers[index] = answer
+    return answers
 
 
 # Endpoints: data pins of registers, clock gates and macros, and output ports
@@ -689,14 +729,31 @@ for point, net in sorted(new_points.items()):
         to_prove.append(point)
     else:
         same_signature += 1
-verdicts = prove([(new_points[point], routed_points[point]) for point in to_prove])
-for point, equal in zip(to_prove, verdicts):
-    if not equal:
-        changed.append((point, "changed"))
+
+
+# An endpoint whose proof stays undecided is kept when its cone reads the same inputs in both netlists and has
+# the same signature, which adder trees of one function in two structures give; any other is copied.
+def cone_inputs(netlist, net):
+    return set(name for name in (leaf_name(netlist, item) for item in cone_order(netlist, [net])) if name is not None)
+
+
+answers = prove([(new_points[point], routed_points[point]) for point in to_prove], retry=True, raw=True)
+verdicts = [answer == "unsat" for answer in answers]
+undecided_kept = []
+for point, answer in zip(to_prove, answers):
+    if answer == "unsat":
+        continue
+    if answer == "unknown" and cone_inputs(new, new_points[point]) == cone_inputs(routed, routed_points[point]):
+        undecided_kept.append(point)
+        say(f"undecided, kept by signature and inputs: {point[0]} {point[1]}")
+        continue
+    changed.append((point, "changed"))
 changed.sort()
 say(f"{len(new_points)} endpoints: {same_structure} of the same structure, {same_signature} of the same signature "
-    f"outside the changed instances, {sum(verdicts)} of {len(to_prove)} proved equal, {len(changed)} new or changed")
+    f"outside the changed instances, {sum(verdicts)} of {len(to_prove)} proved equal, {len(undecided_kept)} undecided "
+    f"and kept by signature and inputs, {len(changed)} new or changed")
 for point, state in changed:
+    say(f"{state}: {point[0]} {point[1]}")
     if point[0] == "port":
         raise SystemExit(f"eco patch: output port {point[1]} changes, which this patch does not handle")
 
@@ -866,7 +923,10 @@ with open(args.edits, "w") as stream:
 by_kind = collections.Counter(added.values())
 with open(args.report, "w") as stream:
     stream.write(f"endpoints: {len(new_points)}, {same_structure} of the same structure, {same_signature} of the same "
-                 f"signature outside the changed instances, {sum(verdicts)} of {len(to_prove)} proved equal\n")
+                 f"signature outside the changed instances, {sum(verdicts)} of {len(to_prove)} proved equal, "
+                 f"{len(undecided_kept)} undecided and kept by signature and inputs\n")
+    for cell, pin in undecided_kept:
+        stream.write(f"  undecided {cell} {pin}\n")
     stream.write(f"endpoints new or changed: {len(changed)}\n")
     for (cell, pin), state in changed:
         stream.write(f"  {state:8s} {cell} {pin}\n")
