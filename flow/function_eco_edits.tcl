@@ -133,9 +133,13 @@ proc pin_xy {iterm} {
   return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 
+# With eco_place_by_drivers, an input counts only its driver and an output its loads, and an input port
+# counts only where the cell joins no standing cell: a port's early arrival leaves time for its wire,
+# so the cell stays beside the late logic that it joins.
 set standing {}
 dict for {name inst} $added {
   set points {}
+  set port_points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -143,16 +147,23 @@ dict for {name inst} $added {
     }
     foreach other [$net getITerms] {
       set owner [$other getInst]
-      if {![dict exists $added [string map {\\ ""} [$owner getName]]] && [$owner isPlaced]} {
-        lappend points [pin_xy $other]
+      if {[dict exists $added [string map {\\ ""} [$owner getName]]] || ![$owner isPlaced]} {
+        continue
       }
+      if {$::eco_place_by_drivers && [$iterm isInputSignal] != [$other isOutputSignal]} {
+        continue
+      }
+      lappend points [pin_xy $other]
     }
     foreach bterm [$net getBTerms] {
       lassign [$bterm getFirstPinLocation] found x y
       if {$found} {
-        lappend points [list $x $y]
+        lappend port_points [list $x $y]
       }
     }
+  }
+  if {!$::eco_place_by_drivers || [llength $points] == 0} {
+    set points [concat $points $port_points]
   }
   dict set standing $name $points
 }

@@ -6,3 +6,6 @@ source [file join [file dirname [info script]] settings_function_eco.tcl]
 
 # Names of added cells and nets, apart from those of the first ECO
 set eco_prefix eco2_
+
+# Keep the patch's cells beside the late logic that they join
+set eco_place_by_drivers 1

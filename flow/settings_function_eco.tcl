@@ -5,6 +5,9 @@
 set eco_port_distance 10
 set eco_port_buffer BUFx2_ASAP7_75t_R
 
+# Place new cells by the drivers of their inputs and the loads of their outputs, away from input ports
+set eco_place_by_drivers 0
+
 # Options of the ECO's timing repair that only the tool's own hook file gives
 set eco_setup_options {}
 set eco_hold_options {}
