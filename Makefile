@@ -64,13 +64,14 @@ include eco/eco.mk
 # For each design, the function checks need only the sources, coverage included since the RTL freeze. The flow
 # runs through global placement with its gates, the placed netlist is proved equal to the RTL, and the early
 # sign-off judges the placed DEF. The released block and the eight-path derivative run side by side, each on
-# half of the cores, once the shared technology is derived. The bench and coverage of the derivative's first ECO,
-# on its patched sources, follow the released block's; its mutants run in its whole sign-off.
+# half of the cores, once the shared technology is derived. Each design's part is followed by the bench and
+# coverage of its last ECO, on that ECO's patched sources; the ECOs' mutants run in their whole sign-off.
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-design test-function test-early
 
 TEST_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+TEST_ECO_CHECKS := lock,design,bench,coverage
 
 test-function: $(TECH_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
@@ -87,20 +88,28 @@ TEST_LOGS := build/test
 test: $(TECH_STAMP)
 	$(MAKE) tech-check
 	@mkdir -p $(TEST_LOGS)
+	@rm -f $(TEST_LOGS)/*.status
 	@start=$$(date +%s); \
 	{ code=0; $(MAKE) SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/released.log 2>&1 || code=$$?; \
 	  echo $$code > $(TEST_LOGS)/released.status; echo "test: released block done after $$(( $$(date +%s) - start )) s"; \
-	  code=0; $(MAKE) VARIANT=8path_eco1 SIGNOFF_CORES=7 TEST_FUNCTION_CHECKS=lock,design,bench,coverage test-function \
+	  code=0; $(MAKE) VARIANT=eco1 SIGNOFF_CORES=7 TEST_FUNCTION_CHECKS=$(TEST_ECO_CHECKS) test-function \
 	    > $(TEST_LOGS)/eco1.log 2>&1 || code=$$?; \
 	  echo $$code > $(TEST_LOGS)/eco1.status; \
-	  echo "test: first ECO of the derivative done after $$(( $$(date +%s) - start )) s"; } & first=$$!; \
-	$(MAKE) VARIANT=8path SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/derivative.log 2>&1 & derivative=$$!; \
-	status=0; wait $$derivative || status=2; echo "test: derivative done after $$(( $$(date +%s) - start )) s"; \
-	wait $$first || true; \
-	[ "$$(cat $(TEST_LOGS)/released.status)" = 0 ] || status=$$((status + 1)); \
-	[ "$$(cat $(TEST_LOGS)/eco1.status)" = 0 ] || status=$$((status + 4)); \
-	for name in released derivative eco1; do echo "== $$name design"; cat $(TEST_LOGS)/$$name.log; done; \
-	[ $$status -eq 0 ] || { echo "test: FAIL ($$status)"; exit 1; }
+	  echo "test: ECO of the released block done after $$(( $$(date +%s) - start )) s"; } & first=$$!; \
+	{ code=0; $(MAKE) VARIANT=8path SIGNOFF_CORES=7 SYNTH_THREADS=4 test-design > $(TEST_LOGS)/derivative.log 2>&1 \
+	    || code=$$?; \
+	  echo $$code > $(TEST_LOGS)/derivative.status; echo "test: derivative done after $$(( $$(date +%s) - start )) s"; \
+	  code=0; $(MAKE) VARIANT=8path_eco2 SIGNOFF_CORES=7 TEST_FUNCTION_CHECKS=$(TEST_ECO_CHECKS) test-function \
+	    > $(TEST_LOGS)/8path_eco2.log 2>&1 || code=$$?; \
+	  echo $$code > $(TEST_LOGS)/8path_eco2.status; \
+	  echo "test: second ECO of the derivative done after $$(( $$(date +%s) - start )) s"; } & second=$$!; \
+	wait $$first || true; wait $$second || true; \
+	status=0; \
+	for name in released eco1 derivative 8path_eco2; do \
+	  echo "== $$name"; cat $(TEST_LOGS)/$$name.log; \
+	  [ "$$(cat $(TEST_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "test: $$name failed"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || { echo "test: FAIL"; exit 1; }
 	@echo "test: PASS"
 
 # Sign-off of the block from a clean checkout

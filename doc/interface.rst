@@ -5,7 +5,9 @@ This page gives every port, word and register of ``tx_scoreboard`` as seen from 
 changes its state are in the specification (the plan, sections Send records, Acknowledgments and Loss). Where two
 requests can meet on one connection, register or port, the outcome is stated here. The block is built in two
 sizes, which differ only in ``PATHS``, the number of paths per connection, and the eight-path derivative has a first
-ECO (design ``tx_scoreboard_8path_eco1``) that adds one event counter:
+ECO (design ``tx_scoreboard_8path_eco1``) that adds one event counter. A later ECO of each size,
+``tx_scoreboard_eco1`` of the released block and ``tx_scoreboard_8path_eco2`` of the derivative after its first ECO,
+changes no port, word or register:
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +37,14 @@ ECO (design ``tx_scoreboard_8path_eco1``) that adds one event counter:
      - none
      - ``ACK_DUPLICATE``
 
-Ports, words and timing are the same in all three. An address in the loss-distance range above the last register of
-the build is unmapped, and so is 0x0138 in the released block and in the derivative without the ECO, where a read
-returns 0 and an access of either kind answers with ``reg_err`` at 1.
+Ports, words and timing are the same in every build. ``tx_scoreboard_eco1`` maps what the released block maps, and
+``tx_scoreboard_8path_eco2`` what the derivative's first ECO maps. An address in the loss-distance range above the last
+register of the build is unmapped, and so is 0x0138 in the released block and in the derivative without its ECOs,
+where a read returns 0 and an access of either kind answers with ``reg_err`` at 1.
+
+The discard of an open (Where requests meet) holds as stated in ``tx_scoreboard_eco1`` and
+``tx_scoreboard_8path_eco2``. In the builds without those ECOs, a descriptor or window update of the opened connection
+that moves onto its port at the open's own edge is offered and kept, with the old session number.
 
 Ports
 -----

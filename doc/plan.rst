@@ -749,6 +749,54 @@ cut point or removed cell's input touches one standing net. The ECO's own target
      - about 700 new nets, 1,900 standing nets that gain or lose a pin, 800 from repair
      - at most 5,000
 
+Discard at the open's edge
+--------------------------
+
+An open discards the descriptors and window updates of its connection that are not on offer at its edge (Order of
+requests). The send recorder registers the record at the pins, so the cancel that it sends to the output units
+(``cancel_valid``) is seen one edge after the open's handshake. Every queue and pipeline stage drops the opened row's
+words at that next edge, before they reach the pins. The output flops of ``rtx_valid`` and ``wupd_valid`` load at the
+open's own edge, so they need the open at that edge.
+
+The send recorder therefore also decodes the open from the pins (``opening_valid``, ``opening_row``): ``send_valid``
+and ``send_ready`` high, bit 38 set, bits 37 and 39 clear, a legal path tag, and bits 9:7 equal to the slice number
+that the record is checked against at the next edge. That number is ``slice_next`` of the register bank, the next
+state of ``SLICE``, so a write of ``SLICE`` at the open's edge changes the decode exactly as it changes the check. At
+each load of its valid flop, from the queue head or straight from the pick or the update input, each output unit
+drops a word whose row equals ``opening_row``. The word is consumed as if it had been taken, which the credit already
+counts. A word on offer at the open's edge is not loaded at that edge and stays on offer.
+
+The new logic is a path from ``send_data`` to the two valid flops: the decode (about ten gates), a 7-bit row compare
+at each of the four loads, and one gate at each valid flop's input. ``send_data`` arrives 500 ps into the 1,250 ps
+cycle, and in both layouts the two valid flops stand within about 55 um of the send pins, so about 700 ps at SS
+is left for a few gates and those wires. No flop is added, so no scan chain changes.
+
+The fix is made as an ECO on both signed-off layouts, with one RTL patch that make applies to a copy of the sources:
+``tx_scoreboard_eco1`` on the released block of release 1.0 (``make VARIANT=eco1``) and ``tx_scoreboard_8path_eco2``
+on the derivative after its first ECO, release 1.2 (``make VARIANT=8path_eco2``), whose sources take the first ECO's
+patches too. Each follows the method of the first ECO (section Physical ECO above), with ``u_send``, ``u_scan``,
+``u_wupd`` and ``u_bank`` as the units whose endpoints are proved. A proof that is undecided after 20 s is tried again
+alone for 180 s. Before the first layout run the patch was estimated at about 30 cells in each design, and the repair
+at up to 300 buffers and resized cells, mostly on the ``send_data`` inputs whose loads now reach two more units. Each
+new cell and each input that it takes from a standing net touches one net. The ECOs' own targets follow from that
+estimate and are the same for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - target
+   * - cells added
+     - about 30 from the patch, up to 300 from repair
+     - at most 400
+   * - cells moved
+     - none
+     - 0
+   * - nets routed again
+     - about 100 from the patch, up to 1,000 from repair
+     - at most 2,000
+
 Budgets
 -------
 
