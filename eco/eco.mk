@@ -171,7 +171,7 @@ eco_bad_model_expect := ACK_DUPLICATE read [0-9]+ after traffic, the model holds
 
 # Output units without the discard at the open's edge, against the session cases
 eco_bad_open_patch := tests/cases/bench_open_discard_removed.patch
-eco_bad_open_runs := +test=registers,also=sessions
+eco_bad_open_runs := +test=registers,+also=sessions
 eco_bad_open_expect := open at the load edge: descriptor conn [0-9]+ psn [0-9]+ path [0-9]+ session [0-9]+ not discarded
 
 ifeq ($(VARIANT),8path_eco1)
