@@ -61,7 +61,7 @@ endif
 $(ECO_START) $(ECO_START_BUILD)/final.v $(ECO_START_BUILD)/final.def: | eco-start ;
 
 $(ECO_PATCH)/inputs.sha: FORCE | $(SYNTH_NETLIST) $(ECO_START)
-	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO_START_BUILD)/final.v)
+	$(call hash_stamp,scripts/eco_patch.py eco/variants.mk $(SYNTH_NETLIST) $(ECO_START_BUILD)/final.v)
 
 $(ECO_EDITS): $(ECO_PATCH)/inputs.sha
 	@mkdir -p $(ECO_PATCH)/proofs
@@ -83,7 +83,7 @@ $(ECO_FROZEN_SYNTH): | eco-start ;
 endif
 
 $(ECO_PATCH)/synthesis/inputs.sha: FORCE | $(SYNTH_NETLIST) $(ECO_FROZEN_SYNTH)
-	$(call hash_stamp,scripts/eco_patch.py eco/eco.mk $(SYNTH_NETLIST) $(ECO_FROZEN_SYNTH))
+	$(call hash_stamp,scripts/eco_patch.py eco/variants.mk $(SYNTH_NETLIST) $(ECO_FROZEN_SYNTH))
 
 $(ECO_SYNTHESIS): $(ECO_PATCH)/synthesis/inputs.sha
 	@mkdir -p $(@D)/proofs
@@ -115,10 +115,10 @@ $(FLOW_BUILD)/$(ECO_STAGE)_repair.odb: $(FLOW_STAMPS)/$(ECO_STAGE)_repair.sha
 
 eco-layout: $(FLOW_BUILD)/$(ECO_STAGE)_repair.odb
 
-# The floorplan is the start's, whose report the layout figures read
+# The floorplan is the base design's, whose report the layout figures read
 $(FLOW_REPORTS)/floorplan.rpt: $(ECO_START)
 	@mkdir -p $(@D)
-	cp $(ECO_START_BUILD)/reports/floorplan.rpt $@
+	cp $(ECO_FLOORPLAN) $@
 
 $(FLOW_STAMPS)/figures.sha: | $(FLOW_REPORTS)/floorplan.rpt
 

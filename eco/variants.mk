@@ -17,6 +17,7 @@ ECO_START_HOOKS :=
 ECO_START_BUILD := build/8path/flow
 ECO_FROZEN_SYNTH := build/8path/synth/tx_scoreboard.v
 ECO_CHANGED := u_bank u_merge
+ECO_FLOORPLAN := build/8path/flow/reports/floorplan.rpt
 endif
 ifeq ($(VARIANT),eco1)
 ECO_STAGE := eco1
@@ -26,6 +27,7 @@ ECO_START_HOOKS :=
 ECO_START_BUILD := build/flow
 ECO_FROZEN_SYNTH := build/synth/tx_scoreboard.v
 ECO_CHANGED := u_send u_scan u_wupd u_bank
+ECO_FLOORPLAN := build/flow/reports/floorplan.rpt
 endif
 ifeq ($(VARIANT),8path_eco2)
 ECO_STAGE := eco2
@@ -35,6 +37,7 @@ ECO_START_HOOKS = $(ECO_HOOKS)
 ECO_START_BUILD := build/8path_eco1/flow
 ECO_FROZEN_SYNTH := build/8path_eco1/patch/synthesis/tx_scoreboard.v
 ECO_CHANGED := u_send u_scan u_wupd u_bank
+ECO_FLOORPLAN := build/8path/flow/reports/floorplan.rpt
 endif
 
 ifneq ($(ECO_STAGE),)

@@ -20,7 +20,8 @@ report_stage_timing ${stage}_patch
 # Put a buffer beside each data input whose first cell stands far from its pin
 # Setup repair had moved the first cell of two send_data bits about 100 um into the core, and a
 # timing model lumps such a wire into the pin's capacitance, which makes the model optimistic on
-# hold. The clock inputs keep their tree roots.
+# hold. With eco_port_reach above 0, an input whose farthest load lies beyond it gets the buffer too,
+# since that wire is lumped the same way. The clock inputs keep their tree roots.
 proc buffer_far_inputs {limit} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -41,14 +42,22 @@ proc buffer_far_inputs {limit} {
     }
     lassign [$bterm getFirstPinLocation] found x y
     set nearest ""
+    set farthest 0
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] ok load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
       }
+      set farthest [expr {max($farthest, $distance)}]
     }
-    if {$nearest eq "" || $nearest <= $limit * [$block getDbUnitsPerMicron]} {
+    set units [$block getDbUnitsPerMicron]
+    if {$nearest eq ""} {
+      continue
+    }
+    set far_first [expr {$nearest > $limit * $units}]
+    set far_reach [expr {$::eco_port_reach > 0 && $farthest > $::eco_port_reach * $units}]
+    if {!$far_first && !$far_reach} {
       continue
     }
     set core [$block getCoreArea]
@@ -56,8 +65,8 @@ proc buffer_far_inputs {limit} {
     set inside_y [expr {min(max($y, [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
     insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] -buffer_cell $::eco_port_buffer \
       -location [list $inside_x $inside_y] -buffer_name ${::eco_prefix}port -net_name ${::eco_prefix}port
-    puts [format "eco: %s had its first cell %.1f um from the pin, now a buffer beside it" $port \
-      [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+    puts [format "eco: %s had its first cell %.1f um and its farthest %.1f um from the pin, now a buffer beside it" \
+      $port [expr {$nearest / double($units)}] [expr {$farthest / double($units)}]]
     incr buffered
   }
   puts "eco: $buffered inputs buffered at their pins"
