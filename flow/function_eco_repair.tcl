@@ -20,8 +20,9 @@ report_stage_timing ${stage}_patch
 # Put a buffer beside each data input whose first cell stands far from its pin
 # Setup repair had moved the first cell of two send_data bits about 100 um into the core, and a
 # timing model lumps such a wire into the pin's capacitance, which makes the model optimistic on
-# hold. With eco_port_reach above 0, an input whose farthest load lies beyond it gets the buffer too,
-# since that wire is lumped the same way. The clock inputs keep their tree roots.
+# hold. With eco_buffer_patched_inputs, every input that a cell of the patch loads gets the buffer too,
+# since the model lumps the patch's wires and pins on that net the same way. The clock inputs keep
+# their tree roots.
 proc buffer_far_inputs {limit} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -43,6 +44,7 @@ proc buffer_far_inputs {limit} {
     lassign [$bterm getFirstPinLocation] found x y
     set nearest ""
     set farthest 0
+    set patched 0
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] ok load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
@@ -50,14 +52,17 @@ proc buffer_far_inputs {limit} {
         set nearest $distance
       }
       set farthest [expr {max($farthest, $distance)}]
+      set owner [string map {\\ ""} [[$iterm getInst] getName]]
+      if {[lsearch -exact -sorted $::patch_cells_sorted $owner] >= 0} {
+        set patched 1
+      }
     }
     set units [$block getDbUnitsPerMicron]
     if {$nearest eq ""} {
       continue
     }
     set far_first [expr {$nearest > $limit * $units}]
-    set far_reach [expr {$::eco_port_reach > 0 && $farthest > $::eco_port_reach * $units}]
-    if {!$far_first && !$far_reach} {
+    if {!$far_first && !($::eco_buffer_patched_inputs && $patched)} {
       continue
     }
     set core [$block getCoreArea]

@@ -8,5 +8,5 @@ set eco_prefix eco1_
 # Keep the patch's cells beside the late logic that they join
 set eco_place_by_drivers 1
 
-# Buffer an input at its pin once the patch's compare reaches it from the far units
-set eco_port_reach 15
+# Buffer every input at its pin that the patch's decode and compares load
+set eco_buffer_patched_inputs 1

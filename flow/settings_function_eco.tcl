@@ -4,8 +4,8 @@
 # A data input's first cell further than this from its pin gets a buffer beside the pin.
 set eco_port_distance 10
 set eco_port_buffer BUFx2_ASAP7_75t_R
-# An input whose farthest load lies beyond this, when above 0, gets the buffer too.
-set eco_port_reach 0
+# With this set, every input that the patch loads gets the buffer too.
+set eco_buffer_patched_inputs 0
 
 # Place new cells by the drivers of their inputs and the loads of their outputs, away from input ports
 set eco_place_by_drivers 0

@@ -204,9 +204,9 @@ Planted faults
 --------------
 
 Two faults special to the ECO stand in its configuration. A duplicate decision that takes dropped acknowledgments too
-(``tests/faults/eco1_dropped_ack_counted.patch``, on the patched copy) fails the bench's ``registers`` run, where the
+(``tests/faults/8path_eco1_dropped_ack_counted.patch``, on the patched copy) fails the bench's ``registers`` run, where the
 case of an acknowledgment for another slice, on a closed connection and out of range reads the counter at the
-register port. A new flop left off every chain (``tests/faults/eco1_flop_off_chain.patch``, on the ECO's stage script)
+register port. A new flop left off every chain (``tests/faults/8path_eco1_flop_off_chain.patch``, on the ECO's stage script)
 runs the ECO's stages again on the start as built, and the scan shift simulation then reports ``FAIL: 1 scan flops on
 no chain``. In the whole run the second entry could not run on the clean copy, which lacked the final netlist that its
 command reads (``missing input build/8path_eco1/flow/4_place.v``, as the scan target falls back to the placed netlist),
