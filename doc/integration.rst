@@ -188,6 +188,33 @@ budgets, with path tags 0 to 7 and ``LOSS_DISTANCE_0`` to ``LOSS_DISTANCE_7``, i
 macros. ``make handoff-8path`` writes its own views, committed under ``handoff/8path/``. The integration notes of the
 eight-path derivative give its straps, power, clocking, scan and port margins, and what differs from this block.
 
+After the ECO of the open's discard
+-----------------------------------
+
+The released block's ECO, ``tx_scoreboard_eco1``, makes an open discard a descriptor or window update of its
+connection that would move onto its port at the open's own edge, as the interface states (the plan, section Discard
+at the open's edge). Take its views from ``handoff/eco1`` in place of ``handoff/``. Ports, words, registers, cycles,
+budgets, the outline, the pins, the supply pins and the strap pitch are those of release 1.0, and its LEF abstract
+equals release 1.0's but for its title line. What changed in the layout (run record Discard at the open's edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - after the ECO
+   * - cells
+     - 105 added from the patch, 16 input buffers and 18 repair buffers, 26 removed; no standing cell moved; 399
+       nets routed again
+   * - inputs
+     - ``send_data[0..9]``, ``send_data[36..39]``, ``rtx_ready`` and ``scan_en`` each have a buffer beside the pin
+   * - clock and scan
+     - unchanged: no flop was added or moved
+
+In sign-off the ECO's worst setup at SS in ``func`` is +108.8 ps (release 1.0: +108.9) and its worst hold at FF
++7.7 ps (+7.7), on the same register-port path. Its port registers lie within 10.9 ps of the mean insertion of
+297.1 ps, and the timing models lie within 0.87 ps of the block at every port. The trial top was not run on these
+views.
+
 Open items
 ----------
 

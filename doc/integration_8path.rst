@@ -442,6 +442,33 @@ a buffer beside it and repair hold at your retransmit, window-update and ``send_
 now lies within 0.5 ps of flat timing at every port, ``send_data`` included, where the derivative's was up to 4.6 ps
 optimistic.
 
+After the second ECO
+--------------------
+
+The second ECO, ``tx_scoreboard_8path_eco2``, made on the layout of the first, makes an open discard a descriptor or
+window update of its connection that would move onto its port at the open's own edge, as the interface states (the
+plan, section Discard at the open's edge). Take its views from ``handoff/8path_eco2`` in place of
+``handoff/8path_eco1``. Ports, words, registers, cycles, budgets, the outline, the pins and the supply pins are those
+of the first ECO, and its LEF abstract equals the first ECO's but for its title line. What changed in the layout (run
+record Discard at the open's edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - after the second ECO
+   * - cells
+     - 85 added from the patch and 13 input buffers, 16 removed; no standing cell moved; 239 nets routed again
+   * - inputs
+     - ``send_data[0..9]`` and ``send_data[37..39]`` each have a buffer beside the pin, besides those of the first ECO
+   * - clock and scan
+     - unchanged: no flop was added or moved, and the chains are those of the first ECO
+
+In sign-off the second ECO's worst setup at SS in ``func`` is +142.0 ps (first ECO: +142.0) and its worst hold at FF
++8.2 ps (+8.3), on the same scan path inside the aligner. Its port registers lie within 20.3 ps of the mean insertion
+of 346.5 ps, and the timing models lie within 0.84 ps of the block at every port. The trial top was not run on these
+views.
+
 Open items
 ----------
 

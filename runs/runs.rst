@@ -259,3 +259,33 @@ judged before the clock tree. Area is the standard-cell area with scan flops, wi
      - 0
      - 10,597.6, 57.4% utilization at the end
      - Release 1.2
+   * - ECO of the released block, discard at the open's edge, first layout
+     - ``03ff824``, with the patch script of ``082b962``
+     - patch and incremental route, with new cells placed by every pin of their nets: setup missed
+     - -97.4 (SS, ``func``, ``wupd_valid``)
+     - -134.4
+     - +7.4 at FF
+     - not judged (incremental routing of 283 nets)
+     - 0
+     - not taken; 105 patch cells
+     - Discard at the open's edge
+   * - ECO of the released block, discard at the open's edge
+     - ``d561f54``
+     - patch, incremental route, repair, GDS, hand-off views and the whole sign-off: SIGNOFF PASS
+     - +108.8 (SS, ``func``)
+     - 0
+     - +7.7 at FF, +30.3 at SS
+     - not judged (incremental routing of 399 nets)
+     - 0
+     - 8,858, 56.8% utilization at the end; 139 cells added, 26 removed, none moved
+     - Discard at the open's edge
+   * - second ECO of the derivative, discard at the open's edge
+     - ``2516abe``
+     - patch, incremental route, repair, GDS, hand-off views and the whole sign-off: SIGNOFF PASS
+     - +142.0 (SS, ``func``)
+     - 0
+     - +8.2 at FF, +32.1 at SS
+     - not judged (incremental routing of 239 nets)
+     - 0
+     - 10,606.0, 57.4% utilization at the end; 98 cells added, 16 removed, none moved
+     - Discard at the open's edge
