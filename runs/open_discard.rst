@@ -228,5 +228,6 @@ Not run
 -------
 
 Neither ECO had a release run from a fresh clone, the sweeps of 100 seeds, or the trial top on its views. Releases
-1.0, 1.1 and 1.2 are not changed: ``make release-digests`` rebuilt all three layouts to the DEF and GDS of their
-release runs in this build folder (6 of 6 digests equal).
+1.0, 1.1 and 1.2 are not changed: the three layouts that make rebuilt in this build folder, the last with the
+generalized ECO stages, equal the DEF and GDS of their release runs (``python3 scripts/gds_digest.py --check
+runs/release_digests.txt``: 6 of 6 files equal). The ``make release-digests`` target itself was not run.
